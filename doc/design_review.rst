@@ -1,0 +1,120 @@
+Rosasite-IFQ design review
+==========================
+
+The plan was reviewed before any design work against the requirements alone, by people who had no part in it, working concrete cases through it. A second reading of the plan later added six cases (S1 to S6). Each finding below gives the failing case, its severity, the fix that the specification now carries (or the reason for none), and the bench run or flow step that covers it. The bench runs are those of the top-level testbench (tb/README.rst); their results are recorded in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A ten-instruction loop entered at parcel 3 gives blocks of nine and one instructions. Groups limited to two blocks deliver 10 instructions in 2 cycles, 5.0 a cycle against 6.
+     - high
+     - Records are read ahead into a buffer of at least four, and a group spans up to four blocks, with four record slots named by tag mod 4.
+     - ``branchy`` (rate goal, with the one-instruction blocks as a directed case)
+   * - R2
+     - With a registered credit counter the loop is five cycles, and 32 credits give 6.4 a cycle.
+     - high
+     - The credit input register is added into the available count in the same cycle, which gives a four-cycle loop. The default is 48.
+     - ``workload`` (rate goal); ``credits`` at 32 credits
+   * - R3
+     - Without a room term, staged parcels are overwritten by the next transfer. At 32 parcels a carried half plus a whole transfer never fits, and the count stops for good.
+     - medium
+     - ``fetch_ready`` requires room for all staged parcels. The window appends partially at every depth from 32 to 64.
+     - ``workload`` and ``branchy``; a straddle at the window's end in ``fusion``
+   * - R4
+     - Blocks that own no entry (dead parcels, a lone straddle half, the second of a fused pair across blocks) join two even tags in one group or leak tags.
+     - high
+     - A block with no live parcel takes no tag. A tagged block that owns no entry is presented once as a record and frees its tag. Pairs never cross blocks (S6).
+     - ``branchy`` and ``redirect`` directed cases; tag-pool exhaustion in ``credits``
+   * - R5
+     - A pair split across two pack groups does not fuse, so fusion depends on stalls.
+     - low
+     - Greedy pairing in program order, with the partner taken as a ninth instruction in the last lane.
+     - ``fusion``, pairs at every lane position with stalls
+   * - R6
+     - A redirect drops entries that were charged to credits but never presented, so credits leak.
+     - high
+     - The flush returns every charged entry that will not be presented.
+     - ``redirect``, with a check that the full count is presented afterwards
+   * - R7
+     - A block cut by a taken prediction mid-instruction is completed by the target block's first parcel.
+     - high
+     - Parcels join only across a block that follows on. A half that is not joined goes out alone, flagged illegal.
+     - ``redirect`` and ``branchy`` directed cases
+   * - R8
+     - The TAP ignores TRST with TCK stopped, the ring loses its first access after reset, and fetch accepts a transfer at the edge where reset asserts.
+     - high
+     - Asynchronous-reset TAP flops, a synchronous ring reset, and ``fetch_ready`` gated by the core reset synchronizer.
+     - ``reset_core``, ``reset_ring``, ``reset_tap``; the four-state simulation after reset
+   * - R9
+     - A chain ending on a core flop cannot meet the 4 ns scan port budget at 800 MHz.
+     - high
+     - Every chain begins and ends on a ring flop beside the west ports, with lockup latches at clock changes.
+     - scan chain check and sign-off slack in every mode (after stitching)
+   * - R10
+     - The limits hold no bound on clock insertion or skew.
+     - high
+     - A script of the project's own measures insertion and skew at register and macro clock pins in func and capture modes.
+     - clock script in ``make signoff`` (after the clock tree)
+   * - R11
+     - The size bar allows three times the planned cell count.
+     - medium
+     - None in the limits, which are a ceiling. The first synthesis counts cells by unit and sets the window depth.
+     - first-synthesis cell count in runs/
+   * - R12
+     - Channels narrower than 14 um beside macros get no tap cells.
+     - medium
+     - Channels of at least 14 um, paired banks abutting back to back, record macros just north of the row ends.
+     - floorplan check script in CI; ``signoff run --early`` tap rule
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A taken branch in a block's last parcel has the same live mask as no taken branch, so the taken flag cannot be set.
+     - high
+     - New port ``fetch_taken``, one bit a block, used for the entry's taken flag and the follow-on rule.
+     - ``branchy`` directed case
+   * - S2
+     - Follow-on by full PC plus 32 rejects a jump into the middle of a block.
+     - high
+     - A block follows on when its PC[38:5] is the previous block's plus one.
+     - ``branchy`` (targets with PC[4:1] not zero)
+   * - S3
+     - A straddling branch in the last lane can reach decode without the next block's record.
+     - high
+     - A group counts the next tag for an entry with the ``next`` bit and ends before it unless that record fits.
+     - ``branchy`` and ``fusion`` directed cases
+   * - S4
+     - A fused auipc and c.jalr gives decode no way to find the link address, and the entry has no spare bit.
+     - medium
+     - Pairs fuse only when both write the same register, so no destination field is needed, and the entry carries a size flag for each instruction.
+     - ``fusion`` (auipc followed by c.jalr)
+   * - S5
+     - A core reset alone restores 48 credits after the ring configured fewer, when the update toggle happens to be back at 0.
+     - high
+     - After every core reset the core loads the ring's held configuration, whatever the toggle's level, before ``fetch_ready`` or dequeue is enabled.
+     - ``reset_core``
+   * - S6
+     - Fusion depends on when the next block arrives.
+     - medium
+     - Pairs fuse only within one block. A possible first instruction waits while its block's remaining parcels are staged, and the extra-partner rule applies at the last lane that the pack-width limit allows.
+     - ``fusion`` (late arrival and pack-width cases)
