@@ -324,7 +324,7 @@ The macro-op queue holds 512 entries. The block stops taking instructions from i
 Configuration and status ring
 -----------------------------
 
-The ring is one segment of a daisy chain of shift registers on ``ring_clk``. In a cycle with ``ring_shift`` high the segment shifts by one bit toward ``ring_sout``: bit 0 leaves on ``ring_sout`` and ``ring_sin`` enters at the top bit. ``ring_sout`` is bit 0 of the shift register at all times. ``ring_capture`` loads the shift register with the current configuration and requests a status snapshot from the core, whose bits are loaded when it arrives, no later than six ``ring_clk`` cycles after the capture. ``ring_update`` copies the configuration bits of the shift register into the configuration, which reaches the core within six ``clk`` cycles. The three controls are exclusive; when more than one is high, update wins over capture, and capture over shift.
+The ring is one segment of a daisy chain of shift registers on ``ring_clk``. In a cycle with ``ring_shift`` high the segment shifts by one bit toward ``ring_sout``: bit 0 leaves on ``ring_sout`` and ``ring_sin`` enters at the top bit. ``ring_sout`` is bit 0 of the shift register at all times. ``ring_capture`` loads the shift register with the current configuration and requests a status snapshot from the core, whose bits are loaded when it arrives, no later than six ``ring_clk`` cycles after the capture. Shifting must wait until then, because a snapshot that arrives after shifting has begun is dropped. ``ring_update`` copies the configuration bits of the shift register into the configuration, which reaches the core within six ``clk`` cycles. The three controls are exclusive; when more than one is high, update wins over capture, and capture over shift.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +368,7 @@ The ring is one segment of a daisy chain of shift registers on ``ring_clk``. In 
    * - [141:110]
      - ``window_stalls``
      - 0
-     - status: cycles with ``fetch_ready`` low while the core is out of reset
+     - status: cycles with ``fetch_ready`` low after the core has loaded its configuration
    * - [142]
      - ``credit_overflow``
      - 0
@@ -438,7 +438,7 @@ Each reset acts on its own domain only, and no reset makes another domain see an
      - what the other domains see
    * - core, ``rst_n`` low
      - ``fetch_ready`` falls in the same cycle and stays low. From the first rising edge in reset, every core register is at its reset value: no entry or record is presented, the queue, window, staging buffer, tags and status counters are cleared, and ``credit_return`` is ignored. After release the core loads the ring's configuration, sets its credit count to ``init_credits``, and raises ``fetch_ready`` within eight cycles.
-     - The ring keeps its configuration and shift register. A snapshot requested during the reset is answered after it, with cleared counters. The TAP keeps its state. A BIST run in progress stops, and its status reads not done, not busy, no fail. A run bit that is already set does not start a new run.
+     - The ring keeps its configuration and shift register. A snapshot requested during the reset is answered after it, with cleared counters. The snapshot register and its acknowledge toggle are the only core registers that the core reset leaves alone, so that a capture in flight is never answered with stale data. The TAP keeps its state. A BIST run in progress stops, and its status reads not done, not busy, no fail. A run bit that is already set does not start a new run.
    * - ring, ``ring_rst_n`` low at a ``ring_clk`` edge
      - The shift register and configuration return to their reset values at that edge. A ring control in the first cycle after the reset ends is acted on.
      - The core takes up the reset configuration (fusion enables, pack width) within six cycles of ``clk``. Its credit count is unchanged, and ``init_credits`` takes effect at the next core reset.
@@ -481,4 +481,4 @@ Requests that meet
    * - ring update and ring capture in the same cycle
      - update only
    * - a ring update within six ``clk`` cycles of a core reset release
-     - the new configuration is loaded, but the credit count may have been set from the old ``init_credits``
+     - the new configuration is loaded, but the credit count may have been set from a mix of old and new ``init_credits`` bits, so software must not update the ring then

@@ -1,0 +1,27 @@
+// Behavioural model of the kit's fakeregfile_64x64 macro, with the pins of its LEF
+module fakeregfile_64x64 (
+    input  wire        rclk,
+    input  wire        wclk,
+    input  wire        ren_in,
+    input  wire [5:0]  raddr_in,
+    output reg  [63:0] rdata_out,
+    input  wire        wen_in,
+    input  wire [5:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+    reg [63:0] rows [0:63];
+
+    always @(posedge wclk) begin
+        if (wen_in)
+            rows[waddr_in] <= (rows[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+
+    // A row read and written on the same edge returns the old word.
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= rows[raddr_in];
+    end
+
+endmodule
