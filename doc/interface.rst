@@ -199,7 +199,7 @@ Encodings of 32 bits, including those whose bits [4:2] are ``111``, pass through
 Fusion
 ~~~~~~
 
-Two neighbouring instructions are fused into one entry when both lie wholly within one block (same tag, neither one straddling into the next block), neither is illegal, the kind is enabled in the configuration, and they match one of these:
+Two neighbouring instructions are fused into one entry when both lie wholly within one block (same tag, neither one straddling into the next block), the second starts at the address right after the first (no dead parcel between them), neither is illegal, the kind is enabled in the configuration, and they match one of these:
 
 .. list-table::
    :header-rows: 1
