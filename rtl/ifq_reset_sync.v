@@ -19,7 +19,10 @@ module ifq_reset_sync (
         end
     end
 
-    // The tester drives the reset directly in scan mode.
-    assign rst_out_n = scan_mode ? rst_in_n : stage2;
+    // The tester drives the reset directly in scan mode. Written as an OR
+    // rather than a mux so that, with scan_mode held low, no path from
+    // rst_in_n reaches the core flops around the synchronizer; stage2 is
+    // already low whenever rst_in_n is low.
+    assign rst_out_n = stage2 | (scan_mode & rst_in_n);
 
 endmodule
