@@ -1,5 +1,5 @@
-Timing budgets
-==============
+Rosasite-IFQ timing budgets
+===========================
 
 The block has three clocks, each on its own port: ``clk`` at 1250 ps, ``ring_clk`` at 10 ns and ``tck`` (port ``tap_tck``) at 40 ns. They come from unrelated sources and meet only at synchronizers, except in scan shift, where the tester drives ``clk`` and ``ring_clk`` at the same 10 ns and the lockup latches between their chain segments are timed as ordinary paths. The constraints live in ``constraints/``: ``clocks.tcl``, ``ports.tcl`` and ``crossings.tcl`` are shared, and each mode has a short entry file that sets its case analysis.
 

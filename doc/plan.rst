@@ -217,3 +217,80 @@ Test
 Sixteen scan chains of SDFH flops, ordered by placement, have lengths within two flops of each other. Every core and ring flop is scanned except the reset synchronizer; the TAP stays out because it controls test. Each chain begins and ends on a ring flop beside its west-edge ports, so that the scan ports are timed against the 10 ns ring clock in every mode, and a lockup latch (``DLLx1``) sits wherever a chain passes from one clock to the other. Scan flops replace plain flops after the floorplan, and the chains are stitched after the first global placement.
 
 Clock gates (``ICGx1`` behind ``ifq_clock_gate``) hold register groups of 32 bits or more whose load enable is shared. Their test enable is ``scan_en``, or'ed with the SCAN_CFG bit that opens them for capture.
+
+Size
+----
+
+The first synthesis of the full RTL at ``WINDOW_PARCELS`` = 48 gave 56,819 cells, 6,018 of them flops (run synth-01 in runs/). The plan had counted about 44,000 before the clock tree and repair, so the planned size is corrected here to about 57,000 synthesized cells and 65,000 placed, before the clock tree. The window and its append network are half again their estimate, because a partial append needs the staging buffer placed behind the window at every fill level, and the back's write crossbar, block table and output registers are larger than the estimate as well. Nothing was padded or cut to reach a figure.
+
+The depth stays at 48. At 32 parcels the window saves about 6,800 cells, but the straight-line rate on mixed code falls to about 7.6 instructions a cycle, below the required eight. At 64 it adds about 4,300 cells for no gain in rate. Each parcel of depth costs about 350 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at synthesis
+     - plan
+   * - input stage and staging buffer
+     - 8,516
+     - 5,000
+   * - alignment window, 48 parcels
+     - 28,599
+     - 19,000
+   * - boundary marking and count
+     - 1,144
+     - 600
+   * - pack, expanders, fusion, compaction, write crossbar
+     - 8,664
+     - 9,000
+   * - dequeue, block table, records, read crossbar, output, credits
+     - 7,018
+     - 6,500
+   * - TAP, BIST, ring, configuration, synchronizers
+     - 1,979
+     - 4,000
+   * - top level and ties
+     - 899
+     -
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized so that the standard cells after scan replacement (8,088 um2) and the ten macros (2,077 um2) fill 46% of the core: 10,165 / 0.46 = 22,097 um2, which gives a core of 182.0 x 121.2 um and a die of 186.4 x 125.6 um with 2.16 um from core to die edge.
+
+Data flows from north to south. The input stage, window, pack network and expanders fill the north band, with block 0's pins and compaction on the west half and block 1's on the east. The eight queue banks stand in one row across the die, bottom edge at a quarter of the core height, in pairs whose pin edges face a shared 14 um channel (one bank R0, its partner MY) and whose back edges abut the next pair: 4 x (8.36 + 14 + 8.36) = 122.9 um. The channels hold the bank multiplexers and the hold buffers that the macros' left-edge pins need, and at 14 um they are wide enough to get tap cells. The two record macros sit flush with the west and east core edges just north of the row's ends, pins facing inward, between the input stage that writes them and the dequeue logic that reads them. The dequeue logic, read crossbar and output registers fill the south band, lanes 0 to 7 from west to east. The ring, TAP, BIST engine and scan ports take a strip along the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - ports
+   * - north
+     - 653
+     - ``fetch_`` (650), ``redirect_valid``, ``clk``, ``rst_n``
+   * - south
+     - 712
+     - ``mop_`` (708), ``credit_return``
+   * - west
+     - 46
+     - ``ring_`` (7), ``tap_`` (5), ``scan_`` (34)
+
+The north edge has 182 um for 653 pins, one pin every 0.28 um, which is six tracks of M5 at its 0.048 um pitch, so the pins can alternate between two layers with room between them.
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7 and a mesh on M8 and M9, which carry power only.
+
+Clock tree
+----------
+
+The core tree reaches about 6,000 registers and the 20 macro clock pins (``wclk`` and ``rclk``). Insertion delay must stay at or below 350 ps and skew at or below 80 ps in func and capture modes, counted at register and macro clock pins. The tree is built in LVT from a root at the die centre, with the macro clock pins hung on the register tree rather than on a macro tree of their own, because the tree builder otherwise clocks the macros well before the flops around them. Clock gates (``ICGx1`` behind ``ifq_clock_gate``) sit inside the tree and are balanced with it.
+
+Power and IR drop
+-----------------
+
+Bumps lie on a 50 um grid over the block, VDD and VSS alternating like a checkerboard, with the first bump 25 um in from the lower left corner of the die, so each rail has a bump every 70.7 um on the diagonals. Sign-off feeds each rail at the M9 straps under its bumps (signoff/ifq_bumps.toml, written from the die outline by scripts/bump_sources.py). The static drop limit is 3% of 0.7 V at 1.25 times the workload's power, which is the same as 2.4% (16.8 mV) at the workload's own power. The workload's power includes 1.5 mW for each queue bank and 0.8 mW for each record macro, 13.6 mW in all. The corners of the die lie furthest from a bump of their rail, so the drop map is read there first.
+
+Timing
+------
+
+The block is one level, so its flat timing is its own timing and no separate flat analysis is needed. The port budgets, crossings and mode settings are derived in Rosasite-IFQ timing budgets.
