@@ -1,0 +1,47 @@
+# Commands of the team's tools, included by the Makefile
+
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# Synthesis by gatesyn, with the project's script
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# Layout by laypnr, running OpenROAD-flow-scripts or a script of our own
+LAYOUT_EXE = /usr/local/bin/laypnr
+LAYOUT_SEED ?= 1
+LAYOUT_TCL = $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	SDC_FILE=$(abspath $(FLOW_SDC)) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+	OPENROAD_EXE=$(LAYOUT_EXE) \
+	NUM_CORES=$(THREADS) \
+	PNR_SEED=$(LAYOUT_SEED)
+
+# Equivalence
+# gatesyn writes a reference of the RTL, and eqcheck proves a netlist (the
+# first argument) against it in a working folder (the second). eqcheck takes
+# no path through a symbolic link and no input in its working folder, so it
+# runs in the real folder with the inputs one folder down.
+EQUIVALENCE_LIBS = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+empty =
+comma = ,
+define prove_equivalence
+	dir=$$(realpath -m $(2)); \
+	rm -rf $$dir && mkdir -p $$dir/in && \
+	cp $(1) $$dir/in/netlist.v && \
+	cp -r $(SYNTH_DIR)/stages $$dir/in/stages && \
+	gatesyn ref --top ifq --threads $(THREADS) --blackbox fakeregfile_64x64 --blackbox fakeregfile_32x46 \
+		$(addprefix --lib ,$(EQUIVALENCE_LIBS)) --findings $$dir/in/findings.txt \
+		-o $$dir/in/reference.v $(RTL_FILES) > $$dir/reference.log 2>&1 && \
+	sed -e 's|@LIBS@|$(subst $(empty) ,$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|' \
+		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck/job.yaml > $$dir/job.yaml && \
+	cd $$dir && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status; }
+endef
+
+# Simulation
+SIMULATION = poppy sim
