@@ -1,0 +1,63 @@
+# Timing and size of the placed design, at the slow corner for setup and
+# the fast one for hold, on wires estimated from the placement
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/3_timing.txt
+set channel [open $report w]
+puts $channel "== setup, slow corner"
+close $channel
+report_wns -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 1 -fields {fanout capacitance slew} -digits 1 >> $report
+
+# Failing setup ends by unit, two levels of the instance path
+set ends_file $::env(REPORTS_DIR)/3_failing_ends.txt
+report_checks -path_delay max -scenes slow -slack_max 0 -group_path_count 100000 -format end > $ends_file
+set channel [open $ends_file]
+set counts [dict create]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)/\S+ \(\S+\)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> cell slack]} {
+        dict incr counts [join [lrange [split $cell .] 0 1] .]
+    }
+}
+close $channel
+
+set channel [open $report a]
+puts $channel "failing ends by unit:"
+dict for {unit count} $counts {
+    puts $channel [format "  %-24s %6d" $unit $count]
+}
+puts $channel "== hold, fast corner"
+close $channel
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 1 >> $report
+
+set channel [open $report a]
+puts $channel "== limits"
+close $channel
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow >> $report
+
+# Size
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set area 0.0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set channel [open $report a]
+puts $channel "== size"
+puts $channel [format "placed cells %d, cell area %.1f um2, SLVT %.1f%%" $cells $area [expr {100.0 * $slvt / $cells}]]
+close $channel

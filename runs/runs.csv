@@ -1,0 +1,7 @@
+run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+place-01,global placement (stopped by its checks),,,,,,,
+place-02,placement,-250.8,-58090.5,2.0,,,8418.6,63130
+place-03,placement,-171.9,-44377.3,9.4,,,8610.4,64630
+place-04,placement,-118.4,-23280.3,11.1,0.0997,,8485.1,64701
+place-05,placement,-123.3,-27686.4,9.8,0.0993,,8478.0,64732
+place-06,placement,-174.7,-40101.5,5.8,0.0999,,7498.8,58720

@@ -1,0 +1,419 @@
+# Floorplan and scan targets of a floorplan or placement DEF (CHECK_DEF, CHECK_STAGE)
+
+set failed 0
+proc verdict {item ok text} {
+    if {$ok} {
+        puts "pass  $item: $text"
+    } else {
+        puts "FAIL  $item: $text"
+        incr ::failed
+    }
+}
+
+# Settings
+# Plain assignments in the flow's make files of SETTINGS are enough here,
+# and a later file overrides an earlier one.
+foreach file $::env(SETTINGS) {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+            set setting($name) $value
+        }
+    }
+    close $channel
+}
+
+# Design
+set lef_dir $::env(PLATFORM_DIR)/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $lef_dir/fakeregfile_64x64.lef
+read_lef $lef_dir/fakeregfile_32x46.lef
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+set core_width [um [expr {[$core xMax] - [$core xMin]}]]
+set core_height [um [expr {[$core yMax] - [$core yMin]}]]
+
+set banks {}
+set records {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeregfile_64x64 { lappend banks $inst }
+        fakeregfile_32x46 { lappend records $inst }
+    }
+}
+set by_x {}
+foreach inst $banks {
+    lappend by_x [list [[$inst getBBox] xMin] $inst]
+}
+set banks [lmap entry [lsort -integer -index 0 $by_x] {lindex $entry 1}]
+set records [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $records]
+
+# Utilization at the floorplan
+# Cells (scan flops in) and macros over the core, taps left out. The outline
+# is rounded to whole rows and sites, and repair at the floorplan resizes a
+# few cells, so one point either way is allowed.
+if {$::env(CHECK_STAGE) eq "floorplan"} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+            continue
+        }
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
+    set target [expr {100.0 * $setting(FLOORPLAN_UTILIZATION)}]
+    verdict utilization [expr {abs($utilization - $target) <= 1.0}] \
+        [format "%.2f%% of a %.2f x %.2f um core, target %.0f%% +- 1" $utilization $core_width $core_height $target]
+    set aspect [expr {$core_width / $core_height}]
+    verdict outline [expr {abs($aspect - 1.5) <= 0.01}] [format "width over height %.3f, target 1.5" $aspect]
+}
+
+# Macro orientation and channels
+# Banks west to east alternate MY and R0. A pair's pin edges face a channel
+# of at least the set width, and neighbouring pairs abut back to back.
+verdict macro_count [expr {[llength $banks] == 8 && [llength $records] == 2}] \
+    "[llength $banks] queue banks, [llength $records] record macros"
+set orientations [lmap inst $banks {$inst getOrient}]
+verdict bank_orientation [expr {$orientations eq {MY R0 MY R0 MY R0 MY R0}}] $orientations
+set gaps {}
+for {set index 1} {$index < [llength $banks]} {incr index} {
+    set west [[lindex $banks [expr {$index - 1}]] getBBox]
+    set east [[lindex $banks $index] getBBox]
+    lappend gaps [format %.2f [um [expr {[$east xMin] - [$west xMax]}]]]
+}
+set channels_ok 1
+foreach gap $gaps index {1 2 3 4 5 6 7} {
+    if {$index % 2 && $gap < $setting(BANK_CHANNEL_UM)} {
+        set channels_ok 0
+    }
+    if {$index % 2 == 0 && $gap != 0} {
+        set channels_ok 0
+    }
+}
+verdict bank_channels $channels_ok "gaps west to east $gaps um, channels at least $setting(BANK_CHANNEL_UM)"
+set bottoms [lsort -unique [lmap inst $banks {[$inst getBBox] yMin}]]
+set height_share [expr {[um [expr {[lindex $bottoms 0] - [$core yMin]}]] / $core_height}]
+verdict bank_row [expr {[llength $bottoms] == 1 && $height_share >= 0.2 && $height_share <= 0.4}] \
+    [format "banks in one row whose bottom lies at %.2f of the core height" $height_share]
+lassign $records west_record east_record
+set west_box [$west_record getBBox]
+set east_box [$east_record getBBox]
+set row_top [[[lindex $banks 0] getBBox] yMax]
+verdict record_macros [expr {[$west_record getOrient] eq "MY" && [$west_box xMin] == [$core xMin]
+    && [$east_record getOrient] eq "R0" && [$east_box xMax] == [$core xMax]
+    && [$west_box yMin] >= $row_top && [$east_box yMin] >= $row_top}] \
+    "west [$west_record getOrient] and east [$east_record getOrient], flush with the core edges, north of the bank row"
+
+# Keep-outs
+# A hard blockage covers each macro and its halo, no row reaches into it,
+# and no cell stands in it.
+set halo_x [expr {round($setting(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($setting(MACRO_ROWS_HALO_Y) * $dbu)}]
+set keepouts {}
+foreach inst [concat $banks $records] {
+    set box [$inst getBBox]
+    lappend keepouts [list [$inst getName] \
+        [expr {max([$box xMin] - $halo_x, [$core xMin])}] [expr {[$box yMin] - $halo_y}] \
+        [expr {min([$box xMax] + $halo_x, [$core xMax])}] [expr {[$box yMax] + $halo_y}]]
+}
+proc overlaps {box x0 y0 x1 y1} {
+    expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
+}
+set blocked 0
+foreach keepout $keepouts {
+    lassign $keepout name x0 y0 x1 y1
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+            incr blocked
+            break
+        }
+    }
+}
+verdict keepout_blockages [expr {$blocked == [llength $keepouts]}] \
+    "$blocked of [llength $keepouts] macros under a hard blockage of their halo"
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout name x0 y0 x1 y1
+        if {[overlaps $box $x0 $y0 $x1 $y1]} {
+            lappend intruders "[$inst getName] in $name"
+        }
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout name x0 y0 x1 y1
+        if {[overlaps $box $x0 $y0 $x1 $y1]} {
+            lappend intruders "row [$row getName] in $name"
+        }
+    }
+}
+verdict keepout_clear [expr {![llength $intruders]}] \
+    "[llength $intruders] cells or rows in macro halos [lrange $intruders 0 4]"
+
+# Pin sides
+# Each prefix keeps to its edge. Clock and reset sit in the middle tenth of
+# the north edge, and each fetch block's bits on its own half.
+set sides {fetch_ north redirect_ north clk north rst_n north mop_ south credit_ south ring_ west tap_ west scan_ west}
+set misplaced {}
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set tenth [expr {([$die xMax] - [$die xMin]) / 20}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set expected ""
+    foreach {prefix side} $sides {
+        if {[string match $prefix* $name]} {
+            set expected $side
+            break
+        }
+    }
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq "" || [$bpin getPlacementStatus] in {NONE UNPLACED}} {
+        lappend misplaced "$name unplaced"
+        continue
+    }
+    set box [$bpin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    switch -- $expected {
+        north { set ok [expr {[$box yMax] == [$die yMax]}] }
+        south { set ok [expr {[$box yMin] == [$die yMin]}] }
+        west { set ok [expr {[$box xMin] == [$die xMin]}] }
+        default { set ok 0 }
+    }
+    if {$name in {clk rst_n} && abs($x - $middle) > $tenth} {
+        set ok 0
+    }
+    if {[regexp {^fetch_(data|live|pc|ckpt|start|taken|blk_valid)\[([0-9]+)\]$} $name -> port bit]} {
+        set width [dict get {data 512 live 32 pc 76 ckpt 16 start 8 taken 2 blk_valid 2} $port]
+        if {($bit < $width / 2) != ($x < $middle)} {
+            set ok 0
+        }
+    }
+    if {!$ok} {
+        lappend misplaced $name
+    }
+}
+verdict pin_sides [expr {![llength $misplaced]}] \
+    "[llength $misplaced] ports off their side [lrange $misplaced 0 4]"
+
+# Routing layers
+# Signals keep to the set top layer, which must not pass M7, and so do the
+# port pins. Supply straps on M8 and M9 are special nets and not counted.
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer M7] getRoutingLevel]
+set top_signal [$tech findLayer $setting(MAX_ROUTING_LAYER)]
+verdict routing_setting [expr {[$top_signal getRoutingLevel] <= $top_level}] \
+    "signals route up to $setting(MAX_ROUTING_LAYER), limit M7"
+set high {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high [$bterm getName]
+            }
+        }
+    }
+}
+verdict routing_layers [expr {![llength $high]}] "[llength $high] signal pins above M7 [lrange $high 0 4]"
+
+# Scan replacement
+# Every flop but those of the reset synchronizer and the TAP is a scan flop.
+set plain {}
+set scan 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        incr scan
+    } elseif {[string match DFF* $master]} {
+        set excluded 0
+        foreach pattern $setting(SCAN_EXCLUDE) {
+            if {[string match $pattern [$inst getName]]} {
+                set excluded 1
+            }
+        }
+        if {!$excluded} {
+            lappend plain [$inst getName]
+        }
+    }
+}
+verdict scan_flops [expr {$scan > 0 && ![llength $plain]}] \
+    "$scan scan flops, [llength $plain] plain flops outside the reset synchronizer and TAP [lrange $plain 0 4]"
+
+# Scan chains
+# Until the chains are stitched, each scan flop takes its own output on SI.
+# Once stitched, every scan_in port leads through SI pins, buffers and
+# lockup latches to its scan_out port. The chains must number as set, differ
+# in length by at most two flops, begin and end on ring_clk flops, and have a
+# lockup latch wherever the clock changes.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Clock port that reaches a clock pin through buffers, inverters and gates.
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set iterm ""
+        foreach pin {CLK A} {
+            set candidate [$cell findITerm $pin]
+            if {$candidate ne "NULL"} {
+                set iterm $candidate
+                break
+            }
+        }
+        if {$iterm eq ""} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Cell that drives a net, through any buffers or inverters that repair has put in.
+proc source_cell {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+            return $cell
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+
+# Scan inputs (SI of scan flops, D of lockup latches) and ports that a net
+# reaches, through buffers and inverters.
+proc chain_loads {net} {
+    set loads {}
+    set ports {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set further {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                lappend ports [$bterm getName]
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set cell [$iterm getInst]
+                set master [[$cell getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+                    lappend loads $iterm
+                } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                    lappend further [[$cell findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $further
+    }
+    list $loads $ports
+}
+
+set stitched 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm SI] getNet]
+        if {$net eq "NULL" || [source_cell $net] ne $inst} {
+            incr stitched
+        }
+    }
+}
+if {!$stitched} {
+    puts "skip  scan_chains: not stitched yet, every SI takes its own flop's output"
+} else {
+    set lengths {}
+    set chain_faults {}
+    for {set chain 0} {$chain < $setting(SCAN_CHAINS)} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set scan_out "scan_out\[$chain\]"
+        set clocks {}
+        set lockup 0
+        set length 0
+        set ended 0
+        while {!$ended && $length <= $scan} {
+            lassign [chain_loads $net] loads ports
+            if {$scan_out in $ports} {
+                set ended 1
+                break
+            }
+            if {[llength $loads] != 1} {
+                break
+            }
+            set iterm [lindex $loads 0]
+            set cell [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                set lockup 1
+                set net [[$cell findITerm Q] getNet]
+                continue
+            }
+            set clock [clock_port [$cell findITerm CLK]]
+            if {[llength $clocks] && $clock ne [lindex $clocks end] && !$lockup} {
+                lappend chain_faults "chain $chain changes clock at [$cell getName] without a lockup latch"
+            }
+            lappend clocks $clock
+            set lockup 0
+            incr length
+            set net [[$cell findITerm QN] getNet]
+        }
+        if {!$ended} {
+            lappend chain_faults "chain $chain does not reach $scan_out"
+        }
+        if {[lindex $clocks 0] ne "ring_clk" || [lindex $clocks end] ne "ring_clk"} {
+            lappend chain_faults "chain $chain does not begin and end on ring_clk flops"
+        }
+        lappend lengths $length
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    verdict scan_chains [expr {![llength $chain_faults] && $spread <= 2}] \
+        "[llength $lengths] chains of [lsort -integer -unique $lengths] flops, spread $spread [lrange $chain_faults 0 3]"
+    set total [tcl::mathop::+ {*}$lengths]
+    verdict scan_coverage [expr {$total == $scan}] "$total of $scan scan flops on the chains"
+}
+
+puts "$::failed failed"
+exit [expr {$::failed ? 1 : 0}]
