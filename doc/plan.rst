@@ -18,11 +18,11 @@ A transfer accepted in cycle 0 moves through these stages. The number is the edg
    * - 1
      - F
      - input stage
-     - mask each block, compact its live parcels, mark joins, write the staging buffer; allocate block tags; write PC and checkpoint to the record macros
+     - mask each block, mark joins and pre-decode, write the raw parcels and their dead-parcel counts into the staging buffer; allocate block tags and register their records
    * - 2
      - W
      - alignment window
-     - shift out what the last count consumed and append as many staged parcels as fit behind the rest
+     - compact the staged parcels, shift out what the last count consumed and append as many staged parcels as fit behind the rest; write the records into the record macros
    * - 3
      - W
      - boundary and count
@@ -106,13 +106,15 @@ In the U cycle the front offers a group of entries and the blocks that it comple
      - completed block i ends with an entry whose ``next`` bit is set
    * - ``rec_we``
      - 2
-     - write the record of a newly allocated tag: bit 0 into the even macro, bit 1 into the odd one
+     - write the record of a newly allocated tag, one edge after the accepting edge: bit 0 into the even macro, bit 1 into the odd one
    * - ``rec_waddr``
      - 10
      - row (tag div 2) for the even macro in [4:0], for the odd one in [9:5]
    * - ``rec_wdata``
      - 92
      - PC[38:1] in [37:0] and checkpoint in [45:38], for the even macro in [45:0], the odd one in [91:46]
+
+The compaction network sits behind the staging register rather than between the fetch pins and it, so it runs beside the head-pointer loop, which it feeds. In the cycle that a transfer is accepted, the registered ``fetch_ready`` judges the window's room with an upper bound (16 parcels less the start offset for each present block, and one tag for each), because the live count of the new blocks is not known early enough; from the next cycle on the exact count is used.
 
 A block completes when its last live parcel has been counted. It completes in the group of its last entry, or, if it owns no entry, in the group that consumes its last parcel, after the block before it. Tags are allocated in order, one record write each, so the back learns the allocation order from ``rec_we`` alone (when both bits are set, the lower tag is the one in block 0 of the transfer).
 

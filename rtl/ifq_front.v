@@ -44,7 +44,8 @@ module ifq_front #(
 
     // F
     wire [895:0] stage;
-    wire [5:0]   dead_count;
+    wire [5:0]   stage_count;
+    wire [5:0]   stage_bound;
     wire         tags_ok;
 
     ifq_input u_input (
@@ -62,7 +63,8 @@ module ifq_front #(
         .fetch_ckpt        (fetch_ckpt),
         .tags_freed        (tags_freed),
         .stage             (stage),
-        .dead_count        (dead_count),
+        .stage_count       (stage_count),
+        .stage_bound       (stage_bound),
         .tags_ok           (tags_ok),
         .rec_we            (rec_we),
         .rec_waddr         (rec_waddr),
@@ -83,7 +85,8 @@ module ifq_front #(
         .flush          (flush),
         .stage          (stage),
         .accept         (accept),
-        .dead_count     (dead_count),
+        .stage_count    (stage_count),
+        .stage_bound    (stage_bound),
         .consume        (consume),
         .tags_ok        (tags_ok),
         .core_go        (core_go),

@@ -16,7 +16,8 @@ module ifq_window #(
 
     input  wire [895:0] stage,
     input  wire         accept,
-    input  wire [5:0]   dead_count,
+    input  wire [5:0]   stage_count,
+    input  wire [5:0]   stage_bound,
 
     input  wire [18:0]  consume,
 
@@ -201,11 +202,15 @@ module ifq_window #(
     end
 
     // Occupancy for every possible consume count
+    // An accepted transfer is judged for the ready flop by its bound from the
+    // start offsets, not its live count, which is too late from the fetch
+    // pins. The exact count sits in rest_q from the next cycle on.
     reg [6:0]  count_next;
     reg [5:0]  rest_next;
     reg [4:0]  pointer_next;
     reg        room_next;
     reg [7:0]  left;
+    reg [7:0]  space;
     reg        over;
     integer c;
 
@@ -216,12 +221,13 @@ module ifq_window #(
         room_next = 1'b0;
         for (c = 0; c < 19; c = c + 1) begin
             left = total - c[7:0];
+            space = W8 - left;
             over = (left > W8);
             if (consume[c]) begin
                 count_next = count_next | (over ? W8[6:0] : left[6:0]);
                 rest_next = rest_next | (over ? (left[5:0] - W8[5:0]) : 6'd0);
                 pointer_next = pointer_next | (over ? (down_shift[4:0] + c[4:0]) : 5'd0);
-                room_next = room_next | (accept ? (left + 8'd32 <= W8 + {2'b00, dead_count}) : ~over);
+                room_next = room_next | (accept ? (~over & ({2'b00, stage_bound} <= space)) : ~over);
             end
         end
     end
@@ -244,7 +250,7 @@ module ifq_window #(
             count_low_q <= 8'd1 << count_next[2:0];
             count_high_q <= {{EIGHTS-1{1'b0}}, 1'b1} << count_next[6:3];
             count_q <= count_next;
-            rest_q <= accept ? (6'd32 - dead_count) : rest_next;
+            rest_q <= accept ? stage_count : rest_next;
             pointer_q <= accept ? 5'd0 : pointer_next;
             filled_q <= filled_next;
             jumps_q <= jumps_next;
