@@ -126,7 +126,7 @@ A block completes when its last live parcel has been counted. It completes in th
      - meaning
    * - ``q_room``
      - 1
-     - registered in the back: at least 24 entries will be free after this edge's writes and reads, room for the groups in W, P and U
+     - registered in the back from the occupancy before the edge (at most 480 entries in use), so that at least 24 entries are free after the edge's writes, room for the groups in W, P and U; it may fall a cycle late, never early
    * - ``tags_freed``
      - 3
      - tags the back released in this cycle, 0 to 4, in order

@@ -49,6 +49,7 @@ module ifq_back (
     wire [9:0]   tail;
     wire [9:0]   occupancy;
     wire [3:0]   take_count;
+    wire [2:0]   tags_released;
     wire [3:0]   credit_limit;
     wire [511:0] bank_data;
     wire [3:0]   blk_done;
@@ -70,7 +71,6 @@ module ifq_back (
         .u_count       (u_count),
         .u_entry       (u_entry),
         .head          (head),
-        .take_count    (take_count),
         .read_enable   (core_go & ~bist_active),
         .tail          (tail),
         .occupancy     (occupancy),
@@ -87,18 +87,19 @@ module ifq_back (
     );
 
     ifq_blocks u_blocks (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .flush       (flush),
-        .tail        (tail),
-        .u_blk_count (u_blk_count),
-        .u_blk_tag   (u_blk_tag),
-        .u_blk_end   (u_blk_end),
-        .u_blk_next  (u_blk_next),
-        .head_tag    (head_tag),
-        .blk_done    (blk_done),
-        .blk_end     (blk_end),
-        .blk_next    (blk_next)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .flush         (flush),
+        .tail          (tail),
+        .u_blk_count   (u_blk_count),
+        .u_blk_tag     (u_blk_tag),
+        .u_blk_end     (u_blk_end),
+        .u_blk_next    (u_blk_next),
+        .head_tag      (head_tag),
+        .tags_released (tags_released),
+        .blk_done      (blk_done),
+        .blk_end       (blk_end),
+        .blk_next      (blk_next)
     );
 
     ifq_records u_records (
@@ -111,7 +112,7 @@ module ifq_back (
         .rec_we        (rec_we),
         .rec_waddr     (rec_waddr),
         .rec_wdata     (rec_wdata),
-        .head_tag      (head_tag),
+        .tags_released (tags_released),
         .rec_ready     (rec_ready),
         .rec_buffer    (rec_buffer),
         .bist_active   (bist_active),
@@ -138,26 +139,27 @@ module ifq_back (
     );
 
     ifq_dequeue u_dequeue (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .flush        (flush),
-        .core_go      (core_go),
-        .bist_active  (bist_active),
-        .occupancy    (occupancy),
-        .credit_limit (credit_limit),
-        .blk_done     (blk_done),
-        .blk_end      (blk_end),
-        .blk_next     (blk_next),
-        .rec_ready    (rec_ready),
-        .head         (head),
-        .head_tag     (head_tag),
-        .take_count   (take_count),
-        .tags_freed   (tags_freed),
-        .group_count  (group_count),
-        .group_head   (group_head),
-        .group_tag    (group_tag),
-        .group_tags   (group_tags),
-        .group_stall  (group_stall)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .flush         (flush),
+        .core_go       (core_go),
+        .bist_active   (bist_active),
+        .occupancy     (occupancy),
+        .credit_limit  (credit_limit),
+        .blk_done      (blk_done),
+        .blk_end       (blk_end),
+        .blk_next      (blk_next),
+        .rec_ready     (rec_ready),
+        .head          (head),
+        .head_tag      (head_tag),
+        .take_count    (take_count),
+        .tags_released (tags_released),
+        .tags_freed    (tags_freed),
+        .group_count   (group_count),
+        .group_head    (group_head),
+        .group_tag     (group_tag),
+        .group_tags    (group_tags),
+        .group_stall   (group_stall)
     );
 
     ifq_output u_output (

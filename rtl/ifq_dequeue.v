@@ -21,6 +21,7 @@ module ifq_dequeue (
     output reg  [9:0]  head,
     output reg  [6:0]  head_tag,
     output wire [3:0]  take_count,
+    output wire [2:0]  tags_released,
     output reg  [2:0]  tags_freed,
 
     output reg  [3:0]  group_count,
@@ -38,6 +39,7 @@ module ifq_dequeue (
     wire [3:0] stop_count [0:3];
     wire [3:0] stop_extra;
     wire [3:0] distance_low [0:3];
+    wire [5:0] head_upper_next;
     reg  [3:0] count;
     reg  [2:0] freed;
     reg        extra;
@@ -50,18 +52,31 @@ module ifq_dequeue (
     assign limit = (queued < credit_limit) ? queued : credit_limit;
 
     // Per tag from the head
+    assign head_upper_next = head[9:4] + 6'd1;
+
     genvar ahead;
 
     generate
         for (ahead = 0; ahead < 4; ahead = ahead + 1) begin : g_tag
-            wire [9:0] distance;
+            wire [9:0] block_end;
+            wire [4:0] difference;
+            wire       short;
             wire       near;
             wire       next_fits;
             wire [3:0] base;
 
-            assign distance = blk_end[10*ahead +: 10] - head;
-            assign near = (distance[9:4] == 6'd0) & (distance[3:0] <= limit);
-            assign distance_low[ahead] = distance[3:0];
+            // Distance from the head to the block end
+            // Only its low four bits are subtracted. The upper bits are
+            // compared with the head's, or with the head's plus one after a
+            // borrow, which keeps a full subtraction out of the loop.
+            assign block_end = blk_end[10*ahead +: 10];
+            assign difference = {1'b0, block_end[3:0]} - {1'b0, head[3:0]};
+            assign short = difference[4] ? (block_end[9:4] == head_upper_next) : (block_end[9:4] == head[9:4]);
+            assign distance_low[ahead] = difference[3:0];
+
+            // A done block ends at or before the tail, so its distance never
+            // exceeds the occupancy, and the credit limit alone bounds it.
+            assign near = short & (difference[3:0] <= credit_limit);
 
             if (ahead < 3) begin : g_follow
                 assign next_fits = rec_ready[ahead+1];
@@ -86,7 +101,7 @@ module ifq_dequeue (
             // follower does not fit, so that entry is left for a later group.
             assign stop_count[ahead] = ~rec_ready[ahead] ? base :
                                        (~blk_done[ahead] | ~near) ? limit :
-                                       distance[3:0] - 4'd1;
+                                       difference[3:0] - 4'd1;
         end
     endgenerate
 
@@ -116,17 +131,65 @@ module ifq_dequeue (
     end
 
     assign take_count = go ? count : 4'd0;
+    assign tags_released = freed;
     assign counted = go ? freed + {2'd0, extra} : 3'd0;
 
     // Head pointers
+    // Every sum that the group can need is formed from the registers, and the
+    // group size only selects one.
+    wire [9:0] head_plus [0:8];
+    wire [6:0] head_tag_plus [0:4];
+    reg  [9:0] head_next;
+    reg  [6:0] head_tag_next;
+
+    genvar step;
+
+    generate
+        for (step = 0; step <= 8; step = step + 1) begin : g_head_plus
+            localparam [9:0] ENTRIES = step;
+
+            assign head_plus[step] = head + ENTRIES;
+        end
+
+        for (step = 0; step <= 4; step = step + 1) begin : g_head_tag_plus
+            localparam [6:0] TAGS = step;
+
+            assign head_tag_plus[step] = head_tag + TAGS;
+        end
+    endgenerate
+
+    always @* begin
+        case (take_count)
+            4'd1:    head_next = head_plus[1];
+            4'd2:    head_next = head_plus[2];
+            4'd3:    head_next = head_plus[3];
+            4'd4:    head_next = head_plus[4];
+            4'd5:    head_next = head_plus[5];
+            4'd6:    head_next = head_plus[6];
+            4'd7:    head_next = head_plus[7];
+            4'd8:    head_next = head_plus[8];
+            default: head_next = head_plus[0];
+        endcase
+    end
+
+    always @* begin
+        case (freed)
+            3'd1:    head_tag_next = head_tag_plus[1];
+            3'd2:    head_tag_next = head_tag_plus[2];
+            3'd3:    head_tag_next = head_tag_plus[3];
+            3'd4:    head_tag_next = head_tag_plus[4];
+            default: head_tag_next = head_tag_plus[0];
+        endcase
+    end
+
     always @(posedge clk) begin
         if (!rst_n || flush) begin
             head <= 10'd0;
             head_tag <= 7'd0;
             tags_freed <= 3'd0;
         end else begin
-            head <= head + {6'd0, take_count};
-            head_tag <= head_tag + {4'd0, freed};
+            head <= head_next;
+            head_tag <= head_tag_next;
             tags_freed <= freed;
         end
     end

@@ -12,7 +12,6 @@ module ifq_queue (
     input  wire [511:0] u_entry,
 
     input  wire [9:0]   head,
-    input  wire [3:0]   take_count,
     input  wire         read_enable,
     output reg  [9:0]   tail,
     output wire [9:0]   occupancy,
@@ -30,7 +29,6 @@ module ifq_queue (
 );
 
     wire [9:0] tail_next;
-    wire [9:0] occupancy_next;
 
     assign occupancy = tail - head;
 
@@ -45,13 +43,14 @@ module ifq_queue (
     end
 
     // Room for the groups in W, P and U
-    assign occupancy_next = occupancy + {6'd0, u_count} - {6'd0, take_count};
-
+    // This edge writes at most eight entries, so room is judged from the
+    // occupancy before it, less eight. Reads are left out to keep the dequeue
+    // loop off this path, and room may show a cycle late.
     always @(posedge clk) begin
         if (!rst_n || flush)
             q_room <= 1'b1;
         else
-            q_room <= (occupancy_next <= 10'd488);
+            q_room <= (occupancy <= 10'd480);
     end
 
     // Banks

@@ -3,7 +3,7 @@
 // in tag order, one even and one odd a cycle, into eight slots indexed by tag
 // mod 8, up to eight tags ahead of the head tag. A record counts as ready once
 // its read is issued, because it lands at the edge that ends Q and is first
-// used in R.
+// used in R. The number of ready records is kept as a count of its own.
 module ifq_records (
     input  wire         clk,
     input  wire         rst_n,
@@ -16,7 +16,7 @@ module ifq_records (
     input  wire [9:0]   rec_waddr,
     input  wire [91:0]  rec_wdata,
 
-    input  wire [6:0]   head_tag,
+    input  wire [2:0]   tags_released,
     output wire [3:0]   rec_ready,
     output wire [367:0] rec_buffer,
 
@@ -34,7 +34,7 @@ module ifq_records (
     reg  [6:0]  read_tag;
     wire [6:0]  read_tag_next;
     wire [6:0]  unread;
-    wire [6:0]  buffered;
+    reg  [3:0]  buffered;
     wire        read_first;
     wire        read_second;
     wire        even_re;
@@ -58,9 +58,8 @@ module ifq_records (
 
     // Read-ahead, two consecutive tags a cycle
     assign unread = alloc_tag - read_tag;
-    assign buffered = read_tag - head_tag;
-    assign read_first = read_enable & (unread != 7'd0) & (buffered < 7'd8);
-    assign read_second = read_first & (unread > 7'd1) & (buffered < 7'd7);
+    assign read_first = read_enable & (unread != 7'd0) & (buffered < 4'd8);
+    assign read_second = read_first & (unread > 7'd1) & (buffered < 4'd7);
     assign read_tag_next = read_tag + {6'd0, read_first} + {6'd0, read_second};
 
     always @(posedge clk) begin
@@ -68,6 +67,14 @@ module ifq_records (
             read_tag <= 7'd0;
         else
             read_tag <= read_tag_next;
+    end
+
+    // Records read from the head tag on, at most eight
+    always @(posedge clk) begin
+        if (!rst_n || flush)
+            buffered <= 4'd0;
+        else
+            buffered <= buffered + {3'd0, read_first} + {3'd0, read_second} - {1'b0, tags_released};
     end
 
     assign even_re = read_tag[0] ? read_second : read_first;
