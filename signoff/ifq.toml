@@ -112,3 +112,10 @@ reason = "DLLx1 lockup latches where a scan chain passes between clk and ring_cl
 
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+# Planted faults
+[[fault]]
+patch = "tests/faults/ram_stuck_bit.patch"
+fails = "bench"
