@@ -18,7 +18,14 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
 	NUM_CORES=$(THREADS) \
-	PNR_SEED=$(LAYOUT_SEED)
+	PNR_SEED=$(LAYOUT_SEED) \
+	CTS_ARGS='$(CLOCK_TREE_ARGS)'
+
+# laypnr's tree builder trades skew for setup slack unless -max_skew bounds
+# it. The flow's own clock tree options are given again, since CTS_ARGS
+# replaces them; the buffers come from set_cts_config in flow/cts_prepare.tcl.
+CLOCK_TREE_SKEW_PS ?= 50
+CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(CLOCK_TREE_SKEW_PS)
 
 # Equivalence
 # gatesyn writes a reference of the RTL, and eqcheck proves a netlist (the
@@ -28,14 +35,19 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 EQUIVALENCE_LIBS = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+# The scan chains drive scan_out only in the netlist. gatesyn takes the port
+# off the reference, and the lines below turn it into a wire in a copy of
+# the netlist.
+SCAN_PORT_REMOVAL = s{^(module\s+ifq\s*\()(.*?)(\);)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); $$p =~ s/\s*\bscan_out\b\s*,?//; $$p =~ s/,\s*$$//; "$$h$$p$$t"}mse; \
+	s/\boutput\s+(\[\d+:\d+\]\s*)?scan_out;/wire $$1scan_out;/
 empty =
 comma = ,
 define prove_equivalence
 	dir=$$(realpath -m $(2)); \
 	rm -rf $$dir && mkdir -p $$dir/in && \
-	cp $(1) $$dir/in/netlist.v && \
+	perl -0p -e '$(SCAN_PORT_REMOVAL)' $(1) > $$dir/in/netlist.v && \
 	cp -r $(SYNTH_DIR)/stages $$dir/in/stages && \
-	gatesyn ref --top ifq --threads $(THREADS) --blackbox fakeregfile_64x64 --blackbox fakeregfile_32x46 \
+	gatesyn ref --top ifq --threads $(THREADS) --blackbox fakeregfile_64x64 --blackbox fakeregfile_32x46 --remove-port scan_out \
 		$(addprefix --lib ,$(EQUIVALENCE_LIBS)) --findings $$dir/in/findings.txt \
 		-o $$dir/in/reference.v $(RTL_FILES) > $$dir/reference.log 2>&1 && \
 	sed -e 's|@LIBS@|$(subst $(empty) ,$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|' \
@@ -45,3 +57,11 @@ endef
 
 # Simulation
 SIMULATION = poppy sim
+
+# A run from X without delays, of a file list and its top module, into a
+# log: $(call simulate_from_x,LIST,TOP,LOG). poppy exits 1 on $error.
+# Without delays, a flop behind a clock gate and four buffers still took
+# the old value of the flop before it, so the gate-level runs need no SDF.
+define simulate_from_x
+	poppy sim -nospecify --threads $(THREADS) -f $(1) --top $(2) > $(3) 2>&1
+endef
