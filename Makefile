@@ -1,4 +1,4 @@
-# Rosasite-IFQ build through placement, with the checks that CI runs
+# Rosasite-IFQ build from RTL to GDS, with the checks of CI and sign-off
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -20,8 +20,8 @@ endif
 
 FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/,floorplan.tcl scan_twin.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl)
 
-.PHONY: all synth floorplan global-place place ci-flow timing equivalence \
-	check-floorplan check-floorplan-fails clean-flow
+.PHONY: all synth floorplan global-place place cts global-route route final bumps \
+	ci-flow timing equivalence check-floorplan check-floorplan-fails clean-flow
 
 all: place
 
@@ -50,7 +50,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
 
 global-place: $(RESULTS)/3_3_place_gp.def
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/check_placed.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/check_placed.tcl
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: $(RESULTS)/3_place.def
@@ -59,6 +59,44 @@ place: $(RESULTS)/3_place.def
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
+
+# Clock tree, with timing repair once the port budgets follow it
+CTS_SCRIPTS = flow/route.mk flow/cts_prepare.tcl flow/cts_finish.tcl
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(LAYOUT_FLOW) do-4_1_cts do-4_cts
+
+# Global routing, judged before the detailed router starts
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(LAYOUT_FLOW) do-5_1_grt
+
+# Detailed routing with antenna repair, then filler cells in every row gap
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report with extraction and drop analysis, GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_prepare.tcl
+	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
+	@true
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(LAYOUT_FLOW) do-gds
+
+# Supply feed points of the drop analysis, one for each bump over the final die
+bumps: signoff/ifq_bumps.toml
+
+signoff/ifq_bumps.toml: $(RESULTS)/6_final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< $@
 
 # DEF and netlist of a saved stage
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/export.tcl
@@ -86,6 +124,142 @@ check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 check-floorplan-fails: $(RESULTS)/3_place.def
 	! CHECK_DEF=$(RESULTS)/3_place.def CHECK_STAGE=placed \
 		SETTINGS="flow/config.mk tests/cases/floorplan_m8_signals.mk" $(CHECK_FLOORPLAN)
+
+# Gate-level simulation
+# The kit models its cells for RVT only. LVT and SLVT cells differ from them
+# in name alone, so they get renamed copies.
+KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+CELL_MODELS = $(KIT_CELL_MODELS) $(BUILD)/cells/cells_L.v $(BUILD)/cells/cells_SL.v
+MACRO_MODELS = model/fakeregfile_64x64.v model/fakeregfile_32x46.v
+
+$(BUILD)/cells/cells_%.v: $(KIT_CELL_MODELS)
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_CELL_MODELS) > $@
+
+# Scan shift through every chain, checked against the chain description
+# that the stitching writes. A second run, with two flops exchanged in the
+# description, must fail. SCAN_STAGE=6_final takes the final netlist.
+.PHONY: scan-sim xcheck
+SCAN_STAGE ?= 3_place
+SCAN_SIM = $(BUILD)/scan_sim
+SCAN_BENCH = python3 tests/scan/scan_bench.py $(RESULTS)/scan_chains.tsv $(RESULTS)/$(SCAN_STAGE).v
+
+scan-sim: $(RESULTS)/$(SCAN_STAGE).def $(CELL_MODELS)
+	$(SCAN_BENCH) $(SCAN_SIM)/chains --models $(CELL_MODELS) $(MACRO_MODELS)
+	$(call simulate_from_x,$(SCAN_SIM)/chains/sources.f,scan_tb,$(SCAN_SIM)/chains/sim.log) \
+		|| { tail -25 $(SCAN_SIM)/chains/sim.log; exit 1; }
+	grep "^scan shift" $(SCAN_SIM)/chains/sim.log
+	$(SCAN_BENCH) $(SCAN_SIM)/swapped --models $(CELL_MODELS) $(MACRO_MODELS) --swap tests/cases/scan_swapped_flops.txt
+	! $(call simulate_from_x,$(SCAN_SIM)/swapped/sources.f,scan_tb,$(SCAN_SIM)/swapped/sim.log)
+	grep "scan shift: .* mismatches" $(SCAN_SIM)/swapped/sim.log
+
+# Four-state runs from X through each reset, of the RTL and of a netlist
+# (XCHECK_STAGE). The RTL with the reset of the ring's shift register
+# taken out must fail.
+XCHECK_STAGE ?= 3_place
+XCHECK = $(BUILD)/xcheck
+XCHECK_BENCH = tests/xcheck/ifq_xcheck_tb.v
+XCHECK_BROKEN = $(XCHECK)/broken
+
+xcheck: $(RESULTS)/$(XCHECK_STAGE).def $(CELL_MODELS) $(RTL_FILES) $(XCHECK_BENCH)
+	rm -rf $(XCHECK) && mkdir -p $(XCHECK)/rtl $(XCHECK)/netlist $(XCHECK_BROKEN)/rtl
+	printf '%s\n' $(abspath $(KIT_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(XCHECK_BENCH)) > $(XCHECK)/rtl/sources.f
+	$(call simulate_from_x,$(XCHECK)/rtl/sources.f,ifq_xcheck_tb,$(XCHECK)/rtl/sim.log) \
+		|| { tail -25 $(XCHECK)/rtl/sim.log; exit 1; }
+	sed -n '/^traffic/,/^four-state/p' $(XCHECK)/rtl/sim.log
+	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(RESULTS)/$(XCHECK_STAGE).v $(XCHECK_BENCH)) > $(XCHECK)/netlist/sources.f
+	$(call simulate_from_x,$(XCHECK)/netlist/sources.f,ifq_xcheck_tb,$(XCHECK)/netlist/sim.log) \
+		|| { tail -25 $(XCHECK)/netlist/sim.log; exit 1; }
+	sed -n '/^traffic/,/^four-state/p' $(XCHECK)/netlist/sim.log
+	cp $(RTL_FILES) $(XCHECK_BROKEN)/rtl/
+	patch -s -p1 -d $(XCHECK_BROKEN) < tests/cases/xcheck_ring_chain_no_reset.patch
+	printf '%s\n' $(abspath $(KIT_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(XCHECK_BROKEN)/,$(RTL_FILES)) $(XCHECK_BENCH)) \
+		> $(XCHECK_BROKEN)/sources.f
+	! $(call simulate_from_x,$(XCHECK_BROKEN)/sources.f,ifq_xcheck_tb,$(XCHECK_BROKEN)/sim.log)
+	grep "four-state check" $(XCHECK_BROKEN)/sim.log
+
+# Own checks of the final layout
+# Targets that sign-off does not measure: clock insertion and skew in the
+# func and capture modes, the SLVT share, and the floorplan targets held
+# to the final DEF. Each check is also run on a bad input in tests/cases,
+# on which it must fail.
+FINAL = $(RESULTS)/6_final
+CHECK_CLOCK = $(LAYOUT_TCL) scripts/check_clock_tree.tcl
+OWN_CHECKS = check-floorplan check-floorplan-fails check-final check-clock check-clock-fails \
+	check-vt check-vt-fails scan-sim xcheck
+
+.PHONY: check-final check-clock check-clock-fails check-vt check-vt-fails own-checks picture signoff
+
+check-final: $(FINAL).def
+	CHECK_DEF=$(FINAL).def CHECK_STAGE=placed SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
+
+check-clock: $(FINAL).def $(FINAL).spef
+	@status=0; \
+	for mode in func capture; do \
+		for corner in slow fast; do \
+			log=$(LOGS)/check_clock_$${mode}_$$corner.log; \
+			CLOCK_DEF=$(FINAL).def CLOCK_SPEF=$(FINAL).spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+				$(CHECK_CLOCK) > $$log 2>&1 || status=1; \
+			grep -E '^(pass|FAIL|note) ' $$log || { tail -5 $$log; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
+# Bank 0 clocked six buffers late must fail the skew limit.
+check-clock-fails: $(FINAL).def $(FINAL).spef
+	! CLOCK_EDIT=tests/cases/clock_late_bank.tcl CLOCK_DEF=$(FINAL).def CLOCK_SPEF=$(FINAL).spef \
+		CLOCK_MODE=func CLOCK_CORNER=slow $(CHECK_CLOCK) > $(LOGS)/check_clock_late_bank.log 2>&1
+	grep '^FAIL  skew_func_slow' $(LOGS)/check_clock_late_bank.log
+
+check-vt: $(FINAL).def
+	python3 scripts/check_vt_share.py $<
+
+# Two SLVT cells of four must fail the share.
+check-vt-fails:
+	! python3 scripts/check_vt_share.py tests/cases/slvt_heavy.def > $(BUILD)/check_vt_heavy.log
+	grep '^FAIL  slvt_share' $(BUILD)/check_vt_heavy.log
+
+own-checks: $(OWN_CHECKS)
+
+# Layout picture of the README
+picture: doc/layout.png
+
+doc/layout.png: $(FINAL).def scripts/layout_picture.py
+	klayout -zz -rd layout_def=$< -rd png=$(abspath $@) -rd lef_dir=$(PLATFORM_DIR)/lef -r scripts/layout_picture.py
+
+# Sign-off
+# Every level is built from the RTL to GDS, and the drop analysis gets the
+# bumps over the final die. Then the sign-off command runs every check in
+# every mode, and each own check runs on the final netlist and layout. An own
+# check whose target name leads a line of signoff/pending counts as open,
+# as the command counts its own pending items. Any other failure fails.
+SIGNOFF_LOG = $(BUILD)/signoff.log
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(BUILD),build)
+$(error sign-off reads the layout from build/, so make signoff needs BUILD=build)
+endif
+endif
+
+signoff: $(FINAL).gds $(FINAL).def $(FINAL).spef signoff/ifq_bumps.toml
+	@failed=0; \
+	echo "== sign-off"; \
+	signoff run signoff/ifq.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 || failed=1; \
+	grep -E '^(FAIL|OPEN|SIGNOFF)' $(SIGNOFF_LOG) || { tail -20 $(SIGNOFF_LOG); failed=1; }; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $$check SCAN_STAGE=6_final XCHECK_STAGE=6_final; then \
+			echo "passed: $$check"; \
+		elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
+			echo "open: $$check"; \
+		else \
+			echo "FAILED: $$check"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(BUILD)/equivalence

@@ -53,7 +53,8 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl
+# The stitching runs the checks after global placement once the chains are in.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 export FLOORPLAN_UTILIZATION = 0.46
 export FLOORPLAN_ASPECT      = 1.5
@@ -85,5 +86,5 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 
-# Clock tree and repair
-export HOLD_SLACK_MARGIN = 10
+# Clock tree, routing and final report
+include $(FLOW_DIR)/route.mk
