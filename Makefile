@@ -221,6 +221,28 @@ check-vt-fails:
 
 own-checks: $(OWN_CHECKS)
 
+# Hand-off views
+# The abstract, netlist and one timing model a corner, each corner in a
+# session of its own so that the fast model keeps the fast clock-to-output,
+# then the GDS, parasitics and the constraints of every mode.
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(FINAL).gds $(FINAL).def $(FINAL).spef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	for corner in SS FF; do \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner FINAL_ODB=$(FINAL).odb FINAL_SPEF=$(FINAL).spef \
+			$(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	mv $(HANDOFF)/ifq_SS.lib $(HANDOFF)/ifq_slow.lib
+	mv $(HANDOFF)/ifq_FF.lib $(HANDOFF)/ifq_fast.lib
+	cp $(FINAL).gds $(HANDOFF)/ifq.gds
+	cp $(FINAL).spef $(HANDOFF)/ifq.spef
+	cp $(RESULTS)/scan_chains.tsv $(HANDOFF)/
+	cp constraints/*.sdc constraints/*.tcl $(HANDOFF)/constraints/
+	ls $(HANDOFF)
+
 # Layout picture of the README
 picture: doc/layout.png
 

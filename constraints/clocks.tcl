@@ -28,6 +28,10 @@ set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the drivers, which the view
+# would otherwise count into every arc from an input (flow/handoff.tcl).
+if {![info exists ::env(IFQ_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
