@@ -290,7 +290,7 @@ The core tree reaches about 6,000 registers and the 20 macro clock pins (``wclk`
 Power and IR drop
 -----------------
 
-Bumps lie on a 50 um grid over the block, VDD and VSS alternating like a checkerboard, with the first bump 25 um in from the lower left corner of the die, so each rail has a bump every 70.7 um on the diagonals. Sign-off feeds each rail at the M9 straps under its bumps (signoff/ifq_bumps.toml, written from the die outline by scripts/bump_sources.py). The static drop limit is 3% of 0.7 V at 1.25 times the workload's power, which is the same as 2.4% (16.8 mV) at the workload's own power. The workload's power includes 1.5 mW for each queue bank and 0.8 mW for each record macro, 13.6 mW in all. The corners of the die lie furthest from a bump of their rail, so the drop map is read there first.
+Bumps lie on a 50 um grid over the block, VDD and VSS alternating like a checkerboard, with the first bump 25 um in from the lower left corner of the die, so each rail has a bump every 70.7 um on the diagonals. Each bump lands on a 20 um pad, which touches the M9 straps of its rail that pass under it (two, with the straps of each rail on a 10 um pitch), so sign-off feeds each rail at points 2 um apart along those straps (signoff/ifq_bumps.toml, written from the final DEF by scripts/bump_sources.py). The static drop limit is 3% of 0.7 V at 1.25 times the workload's power, which is the same as 2.4% (16.8 mV) at the workload's own power. The workload's power includes 1.5 mW for each queue bank and 0.8 mW for each record macro, 13.6 mW in all. The corners of the die lie furthest from a bump of their rail, so the drop map is read there first.
 
 Timing
 ------
