@@ -296,3 +296,8 @@ Timing
 ------
 
 The block is one level, so its flat timing is its own timing and no separate flat analysis is needed. The port budgets, crossings and mode settings are derived in Rosasite-IFQ timing budgets.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2a96118, after the timing fixes that placement called for. The outline that 46% utilization gives for it is a die of 179.55 x 121.23 um (21,767 um2) around a core of 175.23 x 116.91 um. After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
