@@ -6,6 +6,6 @@ place-04,placement,-118.4,-23280.3,11.1,0.0997,,8485.1,64701
 place-05,placement,-123.3,-27686.4,9.8,0.0993,,8478.0,64732
 place-06,placement,-174.7,-40101.5,5.8,0.0999,,7498.8,58720
 route-01,GDS,-16.1,-75.3,15.2,67,0,7613.0,59015
-route-02,sign-off (failed),37.0,0.0,4.7,87,0,7812.2,60582
 place-07,placement,64.8,0.0,10.0,,,7503.0,57586
 place-08,placement,35.0,0.0,7.2,0.0986,,,
+route-02,sign-off (failed),37.0,0.0,4.7,87,0,7812.2,60582
