@@ -38,4 +38,4 @@ place-08 is the back's fix on top of it. ``q_room`` comes from the occupancy bef
 
 The two runs differ by 30 ps on the same front paths, which is the spread of placement alone; place-05 already moved 5 ps from a changed pin order. Both meet the 62 ps that placement may miss. The rate figures held: 8.09 instructions a cycle on straight-line code and 7.96 on branchy code, against 8.01 before the bounded ready rule.
 
-What went unchecked: both runs placed the design in the helpers' own build folders and were not kept, so their figures come from the timing reports of those runs. Equivalence and the early sign-off were not run on them; the CI flow runs both on every landing.
+What went unchecked: both runs placed the design in separate build folders that were not kept, so their figures come from the timing reports of those runs. Equivalence and the early sign-off were not run on them; the CI flow runs both on every landing.
