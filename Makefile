@@ -137,18 +137,27 @@ $(BUILD)/cells/cells_%.v: $(KIT_CELL_MODELS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_CELL_MODELS) > $@
 
 # Scan shift through every chain, checked against the chain description
-# that the stitching writes. A second run, with two flops exchanged in the
-# description, must fail. SCAN_STAGE=6_final takes the final netlist.
+# traced from the DEF of SCAN_STAGE (6_final takes the final netlist). The
+# tracing must fail on a copy of the DEF with one chain cut, and a second
+# shift run, with two flops exchanged in the description, must fail.
 .PHONY: scan-sim xcheck
 SCAN_STAGE ?= 3_place
-SCAN_SIM = $(BUILD)/scan_sim
-SCAN_BENCH = python3 tests/scan/scan_bench.py $(RESULTS)/scan_chains.tsv $(RESULTS)/$(SCAN_STAGE).v
+SCAN_SIM ?= $(BUILD)/scan_sim
+SCAN_DESCRIPTION = $(SCAN_SIM)/scan_chains.tsv
+SCAN_TRACE = python3 scripts/scan_chains.py
+SCAN_BENCH = python3 tests/scan/scan_bench.py $(SCAN_DESCRIPTION) $(RESULTS)/$(SCAN_STAGE).v
 
 scan-sim: $(RESULTS)/$(SCAN_STAGE).def $(CELL_MODELS)
+	mkdir -p $(SCAN_SIM)/broken
+	$(SCAN_TRACE) $< $(SCAN_DESCRIPTION)
 	$(SCAN_BENCH) $(SCAN_SIM)/chains --models $(CELL_MODELS) $(MACRO_MODELS)
 	$(call simulate_from_x,$(SCAN_SIM)/chains/sources.f,scan_tb,$(SCAN_SIM)/chains/sim.log) \
 		|| { tail -25 $(SCAN_SIM)/chains/sim.log; exit 1; }
 	grep "^scan shift" $(SCAN_SIM)/chains/sim.log
+	sed -f tests/cases/scan_broken_chain.sed $< > $(SCAN_SIM)/broken/ifq.def
+	! $(SCAN_TRACE) $(SCAN_SIM)/broken/ifq.def $(SCAN_SIM)/broken/scan_chains.tsv 2> $(SCAN_SIM)/broken/trace.log
+	grep "chain breaks at lockup_7_1" $(SCAN_SIM)/broken/trace.log
+	rm $(SCAN_SIM)/broken/ifq.def
 	$(SCAN_BENCH) $(SCAN_SIM)/swapped --models $(CELL_MODELS) $(MACRO_MODELS) --swap tests/cases/scan_swapped_flops.txt
 	! $(call simulate_from_x,$(SCAN_SIM)/swapped/sources.f,scan_tb,$(SCAN_SIM)/swapped/sim.log)
 	grep "scan shift: .* mismatches" $(SCAN_SIM)/swapped/sim.log

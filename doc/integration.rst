@@ -48,41 +48,412 @@ Clocks and resets
 Scan chains
 -----------
 
-The block has sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, with lengths within two flops of each other. Every core and ring flop is on a chain, except the two flops of the core reset synchronizer; the TAP's flops are left out because the TAP controls test. Each chain begins and ends on a ``ring_clk`` flop beside the west edge, so the scan ports are timed against ``ring_clk`` (4 ns of the 10 ns period outside the block) in every mode. A lockup latch sits wherever a chain passes from one clock to the other. The ASAP7 scan flop has only an inverted output, so a chain inverts data at each flop whose output feeds the next scan input through that pin.
+The block has sixteen scan chains, ``scan_in[i]`` to ``scan_out[i]``. In the final layout they hold 5,967 SDFH flops, 373 on chains 0 to 14 and 372 on chain 15. Each chain begins and ends with five or six ``ring_clk`` flops beside the west edge and runs through ``clk`` flops in between, so it has two lockup latches, one where it enters the core's clock and one where it leaves it. Because every chain begins and ends on a ring flop, the scan ports are timed against ``ring_clk`` in every mode.
 
-``scan_chains.tsv`` lists each chain position in shift order, one row a flop or latch:
+A lockup latch is a ``DLL`` cell (``DLLx1`` as stitched, resized by timing repair in places). It is clocked by the launching clock and open while that clock is low, so a bit launched at a rising edge passes only when the clock falls, half a period later, and skew between the two trees cannot make a shift slip. It passes data within the cycle, so it adds no shift clock.
+
+The ASAP7 scan flop has only an inverted output (QN), and that output feeds the next flop's scan input. A chain therefore inverts at every flop, and timing repair may add buffers and inverters of its own on the scan nets. A bit on ``scan_in`` reaches ``scan_out`` after as many shift clocks as the chain has flops, and comes out inverted on the 373-flop chains of the present layout. The description gives the inversion of every flop, so a tester program never needs to count them.
+
+Chain description
+~~~~~~~~~~~~~~~~~
+
+``scripts/scan_chains.py`` writes the description ``scan_chains.tsv`` from the final DEF, and ``make scan-sim SCAN_STAGE=6_final`` writes it into ``build/scan_sim/`` and shifts patterns through every chain of the final netlist against it. The script follows the connectivity, not the list the layout flow keeps while stitching. It starts at each ``scan_in`` port and goes from flop output to the next scan input (SI), through buffers, inverters and lockup latches, until it reaches ``scan_out``. It traces every clock pin back through the clock tree buffers and clock gates to ``clk`` or ``ring_clk``, and every scan enable back to ``scan_en``. It stops with an error, and writes nothing, when a chain breaks, a flop is reached twice or not at all, a clock or enable comes from anywhere else, a chain changes clock without a lockup latch, or a scan port is missing.
+
+The file is tab-separated. Lines starting with ``#`` are comments: the DEF it was traced from, the sequential cells left off the chains, and a summary of each chain (ports, length, clock segments, latches and flush inversion). Then comes a header line and one row for each port, flop and latch, in shift order from ``scan_in``.
 
 .. list-table::
    :header-rows: 1
 
    * - column
-     - meaning
+     - contents
    * - ``chain``
      - 0 to 15
    * - ``position``
-     - 0 is the element nearest ``scan_in``
-   * - ``cell``
-     - ``flop`` or ``lockup``
+     - for a flop, 0 to length - 1 counted from ``scan_in``. A lockup latch has the position of the flop after it. The ``scan_in`` row has ``-``, and the ``scan_out`` row has the chain length, which is the number of shift clocks from ``scan_in`` to ``scan_out``.
+   * - ``element``
+     - ``scan_in``, ``flop``, ``lockup`` or ``scan_out``
    * - ``instance``
-     - instance name in the final netlist
+     - instance name in the final netlist, or the port
+   * - ``cell``
+     - library cell, ``-`` for a port
    * - ``clock``
-     - ``clk`` or ``ring_clk``
-   * - ``inversion``
-     - 1 when the value captured in this element appears inverted at ``scan_out`` after shifting out
+     - ``clk`` or ``ring_clk``, the port that the clock pin is traced to. For a lockup latch, the two clocks it joins, launching clock first (``ring_clk>clk``).
+   * - ``load_inversion``
+     - 1 when the element holds the complement of the bit that was driven on ``scan_in``. For ``scan_out``, the inversion from ``scan_in`` to ``scan_out`` (flush inversion).
+   * - ``unload_inversion``
+     - 1 when the value the element holds appears complemented at ``scan_out``
 
-A comment line after each chain gives its ports, length, latch count and the inversion from ``scan_in`` to ``scan_out``. In shift mode ``scan_mode`` and ``scan_en`` are high, and the core reset is taken straight from ``rst_n``; in capture mode ``scan_en`` is low. Setting bit 0 of the TAP's SCAN_CFG register opens every clock gate while ``scan_mode`` is high, and bit 1 holds the macros' enables low, which keeps the queue's contents through capture.
+"Holds" means the flop's stored state, the complement of what its QN pin shows. Here are some rows of chain 0 as traced from the present layout::
+
+    chain  position  element   instance                       cell                clock         load_inversion  unload_inversion
+    0      -         scan_in   scan_in[0]                     -                   -             0               1
+    0      0         flop      u_ring.chain[50]$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_R  ring_clk      0               1
+    0      1         flop      u_ring.chain[38]$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_R  ring_clk      1               0
+    0      6         lockup    lockup_0_0                     DLLx1_ASAP7_75t_R   ring_clk>clk  0               1
+    0      367       lockup    lockup_0_1                     DLLx3_ASAP7_75t_R   clk>ring_clk  1               0
+    0      372       flop      u_ring.chain[82]$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_R  ring_clk      0               1
+    0      373       scan_out  scan_out[0]                    -                   -             1               0
+
+In a load of L shift clocks, flop p takes the bit driven at clock L - p, inverted when its ``load_inversion`` is 1. In an unload, the value that flop p holds appears at ``scan_out`` after L - 1 - p shift clocks, inverted when its ``unload_inversion`` is 1. For example, to hold 1 in flop 1 of chain 0, the tester drives 0 at clock 372 of the load.
+
+Test procedure
+--------------
+
+Scan runs with ``scan_mode`` high from start to end. The TAP is not on the chains and sets up the test before ``scan_mode`` rises:
+
+1. Reset the TAP with ``tap_trst_n`` low, then high, and go to Run-Test/Idle.
+2. Load instruction ``1010`` (SCAN_CFG), shift in the two bits of the setting, bit 0 first, and pass Update-DR back to Run-Test/Idle. The usual setting is ``11``: every clock gate open in capture, so that each flop captures on every pulse, and the macros' enables held low, so that random pattern values neither write nor read them. With ``10`` the clock gates follow their functional enables in capture, which lets the patterns test the enable logic.
+3. Keep ``tap_trst_n`` high and TMS low for the rest of the test. TCK may stop. Five TCK cycles with TMS high would reset the TAP and clear SCAN_CFG.
+4. Raise ``scan_mode``. The clock gates and macro enables take SCAN_CFG as a static setting, so it must be written before.
+
+Shift runs at 100 MHz, with ``clk`` and ``ring_clk`` driven as one clock. Capture is at speed on ``clk``, 800 MHz, launched and captured by two pulses with ``scan_en`` low. ``scan_en`` and ``scan_mode`` are timed at the shift rate only, so ``scan_en`` must settle for a full 10 ns period before the next clock pulse. The ring flops run at 100 MHz in every mode, so a capture of the ring uses ``ring_clk`` pulses 10 ns apart. Every capture pulses one of the two clocks only, because they meet only at synchronizers, whose first stages would capture unpredictably if both clocks pulsed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - shift
+     - capture
+   * - ``scan_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``clk``
+     - 100 MHz, rising edges together with ``ring_clk``
+     - two pulses 1250 ps apart for a core capture, low for a ring capture
+   * - ``ring_clk``
+     - 100 MHz, together with ``clk``
+     - two pulses 10 ns apart for a ring capture, low for a core capture
+   * - ``rst_n``
+     - 1
+     - 1 (passed straight to the core flops in scan mode)
+   * - ``scan_in[15:0]``
+     - valid within 4 ns of the rising edge, held until the next one
+     - any
+   * - ``scan_out[15:0]``
+     - valid from 6 ns after the rising edge until the next one
+     - not observed
+   * - ``tap_trst_n``, ``tap_tms``
+     - 1, 0
+     - 1, 0
+   * - other inputs
+     - any
+     - pattern values, within the port budgets of the capture mode
+
+Port times are counted from the clock's mean arrival at the registers, as every port budget is (Rosasite-IFQ timing budgets, section Port budgets). The scan shift simulation holds every input other than the clocks, ``scan_mode``, ``scan_en``, the resets and ``scan_in`` low, keeps the TAP in reset (so SCAN_CFG is clear, which shift does not depend on), and checks ``scan_out`` and the QN pin of every flop after each of its loads. No capture is simulated.
+
+Left off the chains
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - reason
+   * - core reset synchronizer ``u_core_rst``
+     - 2
+     - It is reset asynchronously by ``rst_n``, and ASAP7 has no scan flop with an asynchronous pin. In scan mode ``rst_n`` bypasses it, so the tester controls the core reset directly.
+   * - TAP ``u_tap``
+     - 83
+     - It holds SCAN_CFG through the test and controls BIST. Its flops are reset asynchronously by ``tap_trst_n``, and its TDO flop works on the falling edge of TCK.
+
+The ten macros are not on the chains either. They are tested by BIST.
 
 BIST
 ----
 
-The ten macros are tested through the TAP (IEEE 1149.1, 4-bit instruction register). The sequence for a run of all ten macros is:
+The ten macros are tested by a March C- engine on ``clk`` (``u_bist``), started and read through the TAP. The TAP follows IEEE 1149.1 with a 4-bit instruction register. TDI and TMS are sampled on the rising edge of TCK and TDO changes on the falling edge, and every register shifts least significant bit first. The instruction register captures ``0001`` in Capture-IR.
 
-1. Reset the TAP (``tap_trst_n`` low, or five TCK cycles with TMS high) and keep the core idle.
-2. Load instruction ``1000`` (BIST_CTRL) and shift in ``11'h7FF`` (run bit and all ten select bits), then Update-DR. The run starts on the rising edge of the run bit.
-3. After at least 644 ``clk`` cycles, load ``1001`` (BIST_STATUS) and capture: bit 0 (done) is 1, bit 1 (busy) is 0, and bits 11 to 2 hold the fail bits of macros 0 to 9.
-4. Shift BIST_CTRL back to zero before the next run, and redirect or reset the core before traffic, since the queue's contents are lost.
+.. list-table::
+   :header-rows: 1
 
-Macros 0 to 7 are the queue banks (entry e lies in bank e mod 8), macro 8 holds the records of even tags and macro 9 those of odd tags. The instance of macro i is ``u_back.u_queue.g_bank[i].u_ram.u_macro`` for the banks and ``u_back.u_records.u_even.u_macro`` and ``u_back.u_records.u_odd.u_macro`` for the records.
+   * - code
+     - instruction
+     - data register
+     - length
+   * - ``0001``
+     - IDCODE, selected after a TAP reset
+     - device identification
+     - 32
+   * - ``1000``
+     - BIST_CTRL
+     - run bit and macro select
+     - 11
+   * - ``1001``
+     - BIST_STATUS
+     - result of the last run, read only
+     - 12
+   * - ``1010``
+     - SCAN_CFG
+     - test settings used while ``scan_mode`` is high
+     - 2
+   * - ``1111`` and every other code
+     - BYPASS
+     - one bit, captures 0
+     - 1
+
+The IDCODE reads ``0x11F90001``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - ``0x1``
+   * - 27:12
+     - part number
+     - ``0x1F90``
+   * - 11:1
+     - manufacturer
+     - ``0x000``, to be replaced by the chip's JEDEC code
+   * - 0
+     - fixed
+     - 1
+
+Registers
+~~~~~~~~~
+
+BIST_CTRL and SCAN_CFG capture their current value in Capture-DR and take the shifted value at Update-DR. A TAP reset, by ``tap_trst_n`` or by Test-Logic-Reset, clears both.
+
+.. list-table:: BIST_CTRL
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+     - reset
+   * - 0
+     - run
+     - an Update-DR that turns it from 0 to 1 starts a run
+     - 0
+   * - 10:1
+     - select
+     - bit 1 + i selects macro i
+     - 0
+
+.. list-table:: BIST_STATUS
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+     - reset
+   * - 0
+     - done
+     - the last run has finished
+     - 0
+   * - 1
+     - busy
+     - a run is in progress
+     - 0
+   * - 11:2
+     - fail
+     - bit 2 + i is set when a read of macro i differed from the value written. It reads 0 until done is seen.
+     - 0
+
+BIST_STATUS is taken from the core through synchronizers on TCK, and done takes one stage more than the other bits, so a capture shows either a finished result or none. A core reset clears the status and stops a run in progress. A TAP reset does not clear a finished result, which reads again from the next TCK cycle.
+
+.. list-table:: SCAN_CFG
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+     - reset
+   * - 0
+     - open gates
+     - while ``scan_mode`` is high, every clock gate is open
+     - 0
+   * - 1
+     - hold macros
+     - while ``scan_mode`` is high, the read and write enables of every macro are held low
+     - 0
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - size
+     - contents
+   * - 0 to 7
+     - ``u_back.u_queue.g_bank[i].u_ram.u_macro``
+     - 64x64
+     - queue bank i, the entries e with e mod 8 = i
+   * - 8
+     - ``u_back.u_records.u_even.u_macro``
+     - 32x46
+     - records of even tags
+   * - 9
+     - ``u_back.u_records.u_odd.u_macro``
+     - 32x46
+     - records of odd tags
+
+March C-
+~~~~~~~~
+
+A run applies six march elements to every selected macro at once, with words of all zeros or all ones. Each read compares the whole word with the value last written to that row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - rows
+     - operations on each row
+   * - 1
+     - 0 to 63
+     - write 0
+   * - 2
+     - 0 to 63
+     - read 0, write 1
+   * - 3
+     - 0 to 63
+     - read 1, write 0
+   * - 4
+     - 63 to 0
+     - read 0, write 1
+   * - 5
+     - 63 to 0
+     - read 1, write 0
+   * - 6
+     - 0 to 63
+     - read 0
+
+The engine makes one read or one write a cycle and walks all 64 rows whatever the selection. The 32x46 macros ignore rows 32 to 63, so they see the same elements over their own rows 0 to 31 and stay idle for the other half of each element.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - rows
+     - operations (10 per row)
+     - engine cycles
+   * - 64x64
+     - 64
+     - 640
+     - 640
+   * - 32x46
+     - 32
+     - 320
+     - 640
+   * - run of any selection
+     -
+     -
+     - 644
+
+The selected macros are tested in parallel, so the operations of the ten macros (8 x 640 + 2 x 320 = 5,760) do not add up to the run time. A run lasts 640 cycles of the march plus four, in which the last read returns, is compared and sets its fail bit before done rises. Busy is high for these 644 cycles, and ``fetch_ready`` is low with it, which is what the testbench measures in its ``tap_bist`` run. In that run a simulation count gave 640 operations on bank 0 and 320 on macro 8, and a run of macro 8 alone also lasted 644 cycles.
+
+Starting a run and reading the status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core must be out of reset and idle, with ``scan_mode`` and ``scan_en`` low. A run destroys the queue's contents, so the core gets a redirect or a reset before traffic resumes. The sequence below tests all ten macros, starting after a TAP reset. Bits are listed in shift order, the first bit on the left, and TDO is the value the tester samples at the rising edge of that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TCK cycles
+     - state
+     - TMS
+     - TDI
+     - TDO
+   * - 1
+     - Test-Logic-Reset
+     - 0
+     -
+     -
+   * - 1, 1, 1, 1
+     - Run-Test/Idle, Select-DR-Scan, Select-IR-Scan, Capture-IR
+     - 1, 1, 0, 0
+     -
+     -
+   * - 4
+     - Shift-IR, instruction ``1000`` (BIST_CTRL)
+     - 0 0 0 1
+     - 0 0 0 1
+     - 1 0 0 0
+   * - 1, 1
+     - Exit1-IR, Update-IR
+     - 1, 0
+     -
+     -
+   * - 1, 1, 1
+     - Run-Test/Idle, Select-DR-Scan, Capture-DR
+     - 1, 0, 0
+     -
+     -
+   * - 11
+     - Shift-DR, run bit then select bits 0 to 9
+     - 0 0 0 0 0 0 0 0 0 0 1
+     - 1 1 1 1 1 1 1 1 1 1 1
+     - 0 0 0 0 0 0 0 0 0 0 0
+   * - 1, 1
+     - Exit1-DR, Update-DR (the run starts at this edge)
+     - 1, 0
+     -
+     -
+   * - 24 or more
+     - Run-Test/Idle
+     - 0
+     -
+     -
+   * - 1, 1, 1, 1
+     - Run-Test/Idle, Select-DR-Scan, Select-IR-Scan, Capture-IR
+     - 1, 1, 0, 0
+     -
+     -
+   * - 4
+     - Shift-IR, instruction ``1001`` (BIST_STATUS)
+     - 0 0 0 1
+     - 1 0 0 1
+     - 1 0 0 0
+   * - 1, 1
+     - Exit1-IR, Update-IR
+     - 1, 0
+     -
+     -
+   * - 1, 1, 1
+     - Run-Test/Idle, Select-DR-Scan, Capture-DR (the status is captured)
+     - 1, 0, 0
+     -
+     -
+   * - 12
+     - Shift-DR
+     - 0 0 0 0 0 0 0 0 0 0 0 1
+     - 0 0 0 0 0 0 0 0 0 0 0 0
+     - status, see below
+   * - 1, 1, 1
+     - Exit1-DR, Update-DR, Run-Test/Idle
+     - 1, 0, 0
+     -
+     -
+
+The run starts about five ``clk`` cycles after Update-DR and lasts 644, and done reaches the TAP three TCK cycles after it rises. At 800 MHz and a 25 MHz TCK, done is seen 24 TCK cycles after Update-DR, which the simulation also shows. The sequence waits that long in Run-Test/Idle, and the instruction scan adds twelve cycles of margin before Capture-DR. With a slower ``clk`` the wait grows with its period. A tester may instead read BIST_STATUS until done is 1, since it reads busy with no result while the run lasts.
+
+Before the next run the run bit must go back to 0: load BIST_CTRL again and shift in ``0 1 1 1 1 1 1 1 1 1 1``. TDO then shows the old value, all ones.
+
+.. list-table:: BIST_STATUS as read
+   :header-rows: 1
+
+   * - case
+     - value
+     - TDO in shift order
+   * - all selected macros passed
+     - ``0x001``
+     - 1 0 0 0 0 0 0 0 0 0 0 0
+   * - macros 0 to 7 failed, 8 and 9 passed
+     - ``0x3FD``
+     - 1 0 1 1 1 1 1 1 1 1 0 0
+   * - no run since the last core reset, or a run stopped by a core reset
+     - ``0x000``
+     - 0 0 0 0 0 0 0 0 0 0 0 0
+
+The failing case is what a tester reads with the planted fault of ``tests/faults/ram_stuck_bit.patch`` applied to the macro model, which forces data bit 48 of every 64x64 bank to read 0. Every read of 1 in elements 3 and 5 then fails on the eight queue banks, while the two record macros pass. We checked both the passing and the failing value in a simulation of the ``tap_bist`` run, the second with the patch applied to a copy of the model.
 
 Power
 -----

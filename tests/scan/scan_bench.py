@@ -7,25 +7,29 @@ import re
 import sys
 
 PERIOD_NS = 10
+COLUMNS = ["chain", "position", "element", "instance", "cell", "clock", "load_inversion", "unload_inversion"]
 
 
 def read_description(path, swaps):
     chains = {}
     outputs = {}
-    summary = re.compile(r"# chain (\d+): \S+ to \S+, (\d+) flops, \d+ lockup latches, output inversion ([01])")
     with open(path) as handle:
-        header = handle.readline().split()
-        if header[:6] != ["chain", "position", "cell", "instance", "clock", "inversion"]:
-            sys.exit(f"{path}: not a chain description")
-        for line in handle:
-            match = summary.match(line)
-            if match:
-                chain, length, inversion = match.groups()
-                outputs[int(chain)] = (int(length), int(inversion))
-                continue
-            chain, position, cell, instance, clock, inversion = line.rstrip("\n").split("\t")
-            if cell == "flop":
-                chains.setdefault(int(chain), []).append((int(position), instance, int(inversion)))
+        rows = [line.rstrip("\n").split("\t") for line in handle if not line.startswith("#")]
+    if not rows or rows[0] != COLUMNS:
+        sys.exit(f"{path}: not a chain description")
+    for fields in rows[1:]:
+        if len(fields) != len(COLUMNS):
+            sys.exit(f"{path}: cannot read the row '{' '.join(fields)}'")
+        chain, position, element, instance, _, _, load_inversion, _ = fields
+        chain = int(chain)
+        if element == "flop":
+            chains.setdefault(chain, []).append((int(position), instance, int(load_inversion)))
+        elif element == "scan_out":
+            if instance != f"scan_out[{chain}]":
+                sys.exit(f"{path}: chain {chain} ends at {instance}")
+            outputs[chain] = (int(position), int(load_inversion))
+        elif element not in ("scan_in", "lockup"):
+            sys.exit(f"{path}: unknown element {element} on chain {chain}")
     for chain, flops in chains.items():
         flops.sort()
         if [position for position, _, _ in flops] != list(range(len(flops))):
