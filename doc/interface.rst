@@ -175,7 +175,7 @@ Clocks, resets and test
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable, also the test enable of every clock gate
+     - scan shift enable, also the test enable of every clock gate; high only in scan shift, with ``scan_mode`` high, and low in functional operation, capture and BIST. The functional ports have no specified value while it is high.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16 each
@@ -423,7 +423,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction r
 
 The IDCODE is version 1, part number ``0x1F90``, and a manufacturer field of zero, which chip integration replaces. BIST_CTRL and SCAN_CFG capture their current values. A BIST run starts when an Update-DR of BIST_CTRL turns the run bit from 0 to 1; the run bit must be cleared before the next run. Macros 0 to 7 are the queue banks that hold entries e with e mod 8 equal to the number, and macros 8 and 9 hold the records of even and odd tags. BIST_STATUS captures done and busy through synchronizers, and the fail bits only once done is seen, so a capture shows either a finished result or none.
 
-A BIST run applies March C- to every selected macro, at the core clock, with all-zero and all-one data: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). A macro fails when any read differs from the value last written. The engine walks all 64 rows whatever the selection, one read or one write a cycle, so the six elements take 10 x 64 = 640 cycles, and four more cycles are spent checking the last reads. ``fetch_ready`` is low while a run is busy, which with the core idle makes exactly 644 consecutive cycles of ``clk`` per run. The queue's contents are lost, so a run is made only with the core idle, and a redirect or core reset follows it before traffic.
+A BIST run applies March C- to every selected macro, at the core clock, with all-zero and all-one data: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). A macro fails when any read differs from the value last written. The engine walks all 64 rows whatever the selection, one read or one write a cycle, so the six elements take 10 x 64 = 640 cycles, and four more cycles are spent checking the last reads. ``fetch_ready`` is low while a run is busy, which with the core idle makes exactly 644 consecutive cycles of ``clk`` per run. The queue's contents are lost, so a run is made only with the core idle, and a redirect or core reset follows it before traffic. The core is idle when no transfer is offered and every entry and record of the accepted transfers has been presented.
 
 Resets
 ------

@@ -258,9 +258,11 @@ The depth stays at 48. At 32 parcels the window saves about 6,800 cells, but the
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle sized so that the standard cells after scan replacement (8,088 um2) and the ten macros (2,077 um2) fill 46% of the core: 10,165 / 0.46 = 22,097 um2, which gives a core of 182.0 x 121.2 um and a die of 186.4 x 125.6 um with 2.16 um from core to die edge.
+The outline is a 3:2 rectangle sized so that the standard cells after scan replacement and the ten macros fill 46% of the core. At RTL freeze the cells take 7,338 um2 and the macros 2,077 um2, so the core is 9,415 / 0.46 = 20,487 um2, or 175.23 x 116.91 um, and the die 179.55 x 121.23 um with 2.16 um from core to die edge.
 
-Data flows from north to south. The input stage, window, pack network and expanders fill the north band, with block 0's pins and compaction on the west half and block 1's on the east. The eight queue banks stand in one row across the die, bottom edge at a quarter of the core height, in pairs whose pin edges face a shared 14 um channel (one bank R0, its partner MY) and whose back edges abut the next pair: 4 x (8.36 + 14 + 8.36) = 122.9 um. The channels hold the bank multiplexers and the hold buffers that the macros' left-edge pins need, and at 14 um they are wide enough to get tap cells. The two record macros sit flush with the west and east core edges just north of the row's ends, pins facing inward, between the input stage that writes them and the dequeue logic that reads them. The dequeue logic, read crossbar and output registers fill the south band, lanes 0 to 7 from west to east. The ring, TAP, BIST engine and scan ports take a strip along the west edge.
+Data flows from north to south. The eight queue banks stand in one row across the die, bottom edge at a quarter of the core height, in pairs whose pin edges face a shared 14 um channel (one bank R0, its partner MY) and whose back edges abut the next pair: 4 x (8.36 + 14 + 8.36) = 122.9 um. The channels hold the bank multiplexers and the hold buffers that the macros' left-edge pins need, and at 14 um they are wide enough to get tap cells. The two record macros sit flush with the west and east core edges just north of the row's ends, pins facing inward, between the input stage that writes them and the dequeue logic that reads them.
+
+The placer is left to arrange the standard cells by their connections, and the result follows the data flow. The input stage and the window, which hold more than half of the cells, fill the north 60% of the core below the fetch pins. The pack network, expanders and fusion checker gather around the bank row and in its channels, next to the write crossbar. The dequeue logic, read crossbar and output registers fill the south band along the macro-op pins, with the queue's pointers and the block table in the south-east. The ring, TAP and BIST engine sit in the south-west, close to their west-edge pins. The layout picture of the README shows each unit in its own colour.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +280,7 @@ Data flows from north to south. The input stage, window, pack network and expand
      - 46
      - ``ring_`` (7), ``tap_`` (5), ``scan_`` (34)
 
-The north edge has 182 um for 653 pins, one pin every 0.28 um, which is six tracks of M5 at its 0.048 um pitch, so the pins can alternate between two layers with room between them.
+The north edge has 175 um for 653 pins, one pin every 0.27 um, which is more than five tracks of M5 at its 0.048 um pitch, so the pins can alternate between two layers with room between them.
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7 and a mesh on M8 and M9, which carry power only.
 
@@ -290,7 +292,33 @@ The core tree reaches about 6,000 registers and the 20 macro clock pins (``wclk`
 Power and IR drop
 -----------------
 
-Bumps lie on a 50 um grid over the block, VDD and VSS alternating like a checkerboard, with the first bump 25 um in from the lower left corner of the die, so each rail has a bump every 70.7 um on the diagonals. Each bump lands on a 20 um pad, which touches the M9 straps of its rail that pass under it (two, with the straps of each rail on a 10 um pitch), so sign-off feeds each rail at points 2 um apart along those straps (signoff/ifq_bumps.toml, written from the final DEF by scripts/bump_sources.py). The static drop limit is 3% of 0.7 V at 1.25 times the workload's power, which is the same as 2.4% (16.8 mV) at the workload's own power. The workload's power includes 1.5 mW for each queue bank and 0.8 mW for each record macro, 13.6 mW in all. The corners of the die lie furthest from a bump of their rail, so the drop map is read there first.
+Bumps lie on a 50 um grid over the block, VDD and VSS alternating like a checkerboard, with the first bump (VDD) 25 um in from the lower left corner of the die. Over the 179.55 x 121.23 um die that gives four bumps of each rail, each rail having a bump every 70.7 um on the diagonals. Each bump lands on a 20 um pad, which touches every M9 strap of its rail that passes under it, so sign-off feeds each rail at points 2 um apart along those straps (signoff/ifq_bumps.toml, written from the final DEF by scripts/bump_sources.py). The static drop limit is 3% of 0.7 V at 1.25 times the workload's power, which is the same as 2.4% (16.8 mV) at the workload's own power.
+
+The workload draws 66.0 mW at the typical corner. The ten register files take 44.7 mW of it, because the kit's views charge each about 4.3 mW of internal power at 800 MHz (1.345 pJ on each clock edge), well above the specification's 1.5 mW a queue bank and 0.8 mW a record macro. Each macro thus sinks about 6.4 mA through the M4 supply bars that cross its width, eleven of each rail on a 32x46 macro, and that current is what the grid is designed around. The drop is judged at the views' power alone, which is above the specification's figure for every macro, so a pass there is a pass with margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps of each rail
+     - role
+   * - M1, M2
+     - 0.018 um rails on every row
+     - standard cells
+   * - M5
+     - 0.12 um every 5.4 um, and over the macros every 1.08 um
+     - joins the rails, and the macros' M4 bars
+   * - M6
+     - 0.288 um every 5.4 um, and over the macros every 2.16 um
+     - spreads across the rows
+   * - M7
+     - 0.544 um every 10.8 um, and over the macros every 2.69 um
+     - carries the current down from M8
+   * - M8, M9
+     - 1.6 um every 6 um
+     - mesh under the bumps, power only
+
+Signals need M5 to M7 over the logic, so the core grid keeps to about 10% of those layers' tracks there. Over the macros the signal tracks matter less, since the macros' pins are on their edges, and a macro grid of its own (halo 1 um) takes M5, M6 and M7 at four to five times the core's density. With only the core grid, a 6 um wide record macro met one M5 strap of each rail and drew all its current along it, and M5 and M6 together held about two thirds of the drop there (runs/route-04.rst). M8 and M9 straps stay at 1.6 um, below the width at which the deck asks for double cuts, and come every 6 um instead of every 10, so a pad covers three or four straps of its rail. The grid reads 1.73% on VDD and 1.52% on VSS at sign-off (route-04), against 4.41% and 3.72% before.
 
 Timing
 ------
