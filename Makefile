@@ -233,8 +233,10 @@ own-checks: $(OWN_CHECKS)
 # Hand-off views
 # The abstract, netlist and one timing model a corner, each corner in a
 # session of its own so that the fast model keeps the fast clock-to-output,
-# then the GDS, parasitics and the constraints of every mode.
+# then the SDC of each mode resolved on the final layout, the GDS, the
+# parasitics and the chain description traced from the final DEF.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_MODES = func shift capture bist
 
 .PHONY: handoff
 handoff: $(FINAL).gds $(FINAL).def $(FINAL).spef
@@ -246,11 +248,15 @@ handoff: $(FINAL).gds $(FINAL).def $(FINAL).spef
 	done
 	mv $(HANDOFF)/ifq_SS.lib $(HANDOFF)/ifq_slow.lib
 	mv $(HANDOFF)/ifq_FF.lib $(HANDOFF)/ifq_fast.lib
+	for mode in $(HANDOFF_MODES); do \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode FINAL_ODB=$(FINAL).odb FINAL_SPEF=$(FINAL).spef \
+			$(LAYOUT_TCL) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
+	done
 	cp $(FINAL).gds $(HANDOFF)/ifq.gds
 	cp $(FINAL).spef $(HANDOFF)/ifq.spef
-	cp $(RESULTS)/scan_chains.tsv $(HANDOFF)/
-	cp constraints/*.sdc constraints/*.tcl $(HANDOFF)/constraints/
-	ls $(HANDOFF)
+	python3 scripts/scan_chains.py $(FINAL).def $(HANDOFF)/scan_chains.tsv
+	ls $(HANDOFF) $(HANDOFF)/constraints
 
 # Layout picture of the README
 picture: doc/layout.png

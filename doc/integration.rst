@@ -1,42 +1,105 @@
 Rosasite-IFQ integration notes
 ==============================
 
-Rosasite-IFQ is handed to core integration as a hard block with the views below. The core places twelve copies of the core, so everything here holds for each copy. The behaviour at the ports is in Rosasite-IFQ interface, the budgets in Rosasite-IFQ timing budgets.
+Rosasite-IFQ is handed to core integration as a hard block with the views below. The chip places twelve copies of the core, and so of this block, so everything here holds for each copy. The behaviour at the ports is in Rosasite-IFQ interface, the budgets in Rosasite-IFQ timing budgets.
 
 Views
 -----
 
-``make handoff`` writes the views from the final layout into ``build/handoff/``. None of them is committed, because each is rebuilt from the committed sources.
+``make handoff`` writes the views from the final layout into ``build/handoff/``. The abstract, the netlist and the two timing models are written from the final database by the layout tool (``flow/handoff.tcl``), in one session a corner, so that neither model carries delays of the other corner. The GDS and the parasitics are the flow's own results, copied, and the chain description is traced from the final DEF. None of the views is committed, because each is rebuilt from the committed sources.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - notes
+     - made from
    * - layout
      - ``ifq.gds``
-     - the routed block with fill; the two SRAM macros are empty cells named ``fakeregfile_64x64`` and ``fakeregfile_32x46``, to be replaced by the memory views at chip assembly
+     - the flow's GDS merge of the final DEF with the kit's cell layouts
    * - abstract
      - ``ifq.lef``
-     - pins on M4 (west) and M5 (north and south), obstructions on M1 to M7, supply pins on the M8 and M9 mesh
+     - ``write_abstract_lef`` on the final database, with the supply pins completed
    * - timing models
      - ``ifq_slow.lib``, ``ifq_fast.lib``
-     - one per corner, each written in a session of its own and from constraints without driving cells, so that the fast view carries the fast clock-to-output
+     - ``write_timing_model`` on the final database and parasitics, func mode, one session a corner
    * - netlist
      - ``ifq.v``
-     - the final netlist, scan chains included
+     - the final database, scan chains included
    * - parasitics
      - ``ifq.spef``
-     - extracted from the final layout
+     - the flow's extraction of the final layout
    * - constraints
-     - ``ifq_func.sdc`` and the other modes, with the files they source
-     - the block's own SDC, in ps and fF
+     - ``constraints/``
+     - the SDC of each mode, resolved on the final layout (see Constraints)
    * - scan chains
      - ``scan_chains.tsv``
-     - see below
+     - ``scripts/scan_chains.py`` on the final DEF (see Scan chains)
 
 The macros have a typical-only Liberty view, derated by 10% in every analysis, so every figure that rests on them is an estimate.
+
+Layout
+~~~~~~
+
+The GDS holds the routed block with filler and decap cells in every row gap. It holds no metal fill. The flow's ASAP7 platform sets no fill rules, so the flow's fill step only copies the routed database, and the kit's design rule manual gives no density rule to fill to. Any fill that the chip needs is added at chip assembly.
+
+The ten macros are empty cells in the GDS. The eight queue banks are instances of ``fakeregfile_64x64`` and the two record memories instances of ``fakeregfile_32x46``, placed at their final location and orientation, and the memories' layouts replace them at chip assembly.
+
+Abstract
+~~~~~~~~
+
+The abstract has the block's outline (179.55 x 121.23 um), every signal pin with its exact shape on the die edge, and one blockage over the whole outline on each layer that the block uses up to M7. The threshold-voltage implant layers are blocked the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+   * - north
+     - M5
+     - ``fetch_*``, ``redirect_valid``, ``clk``, ``rst_n``
+   * - south
+     - M5
+     - ``mop_*``, ``credit_return``
+   * - west
+     - M4
+     - ``ring_*``, ``tap_*``, ``scan_in``, ``scan_out``, ``scan_mode``, ``scan_en``
+   * - over the block
+     - M8, M9
+     - ``VDD`` (USE POWER) and ``VSS`` (USE GROUND), one pin shape for each strap
+
+Two things are added to what the layout tool writes. The power grid makes pins only of its M9 straps, so the M8 straps are added to the ``VDD`` and ``VSS`` pins before the abstract is written. The tool also blocks M8 and M9 over the whole outline, which would cover those pins, so these two blockages are taken out of the file. Nothing but the supply straps lies on M8 and M9, so the core can land its grid on either layer and may route over the block between the straps.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is one Liberty cell, ``ifq``, for one corner (``ifq_slow.lib`` at SS, 0.63 V and 100 C, ``ifq_fast.lib`` at FF, 0.77 V and 0 C). It is written from the final database with the extracted parasitics, the corner's cell libraries and the func constraints. Clocks are propagated with a source latency of zero, so the model contains the block's own clock tree. The constraints are read without driving cells (``IFQ_TIMING_VIEW``), because the tool counts a port's driving cell into every arc from that port. The model gives:
+
+* setup and hold at every input, to the clock that captures it (``clk``, ``ring_clk`` or ``tap_tck``),
+* recovery and removal of ``tap_trst_n`` at the TAP's flops, written as setup and hold to both edges of ``tap_tck``,
+* clock-to-output at every output (``tap_tdo`` from the falling edge of ``tap_tck``),
+* insertion delay on each clock pin as minimum and maximum clock tree paths, with minimum period and pulse width.
+
+The setup and hold values already include the block's on-chip variation (0.95 early, 1.05 late), while the clock-to-output arcs are written without it. The core must therefore read the model with that derate on the block instance's cell delays alone (``set_timing_derate -early 0.95`` and ``-late 1.05`` in OpenSTA, without ``-cell_check``), so that the checks are not derated twice. Read that way, both models matched flat timing of the final layout to within 0.6 ps on every port arc that we compared, apart from ``rst_n`` (below and in run record handoff-01). Without the derate the clock-to-output times come out 5% short, which is 30 ps on ``fetch_ready`` at SS.
+
+The model has these limits:
+
+* It covers the func mode alone. ``scan_mode`` and ``scan_en`` are held low there, so they have no arcs. The test modes are timed flat, with the mode's SDC, the netlist and the parasitics.
+* ``rst_n`` has a setup arc only, which is the recovery of the reset synchronizer's flops against the block's tree. The block's own SDC bounds ``rst_n`` instead as a crossing of one ``clk`` period without clock latency, so the two differ by the tree's latency at those flops (195 ps at SS and 120 ps at FF in run record handoff-01). The release is synchronized inside, so no hold check applies.
+* It has no clock uncertainty and no arc between two clocks. The three clocks are asynchronous, and the crossings inside the block are covered by the block's sign-off.
+* Paths inside the block (register to register, the crossings, the internal resets) are not in the model. Neither are exceptions with ``-through`` or ``-to``, which the tool leaves out with a warning, but the read-back found no port path that one of them covers.
+* It has no power data. Its ``area`` is the area of the placed cells (9,843 um2 in handoff-01), not of the outline, which the LEF gives.
+
+Netlist and parasitics
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ifq.v`` is the flat final netlist with the sixteen scan chains stitched. Tap, filler and decap cells are left out, since they have no function. ``ifq.spef`` is the flow's extraction of the final layout with the platform's single set of RC rules, and it serves both corners. Netlist and SPEF use the same names, so together with the cell libraries they can stand in for the model in flat timing of the core.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/`` holds one plain SDC for each mode, ``ifq_func.sdc``, ``ifq_shift.sdc``, ``ifq_capture.sdc`` and ``ifq_bist.sdc``, in ps and fF. The block's own SDC counts each port budget from the register nearest the clock's mean arrival, which it finds once the tree is built, so ``flow/handoff_sdc.tcl`` reads each mode on the final layout and writes it out again with that register's clock pin as ``-reference_pin``. The written files need nothing else to be read.
 
 Clocks and resets
 -----------------

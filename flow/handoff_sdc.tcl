@@ -1,0 +1,20 @@
+# Constraints of one mode as plain SDC, resolved on the final layout
+
+set platform $::env(PLATFORM_DIR)
+
+read_db $::env(FINAL_ODB)
+foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    foreach vt {L R SL} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${release}
+    }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+read_spef $::env(FINAL_SPEF)
+
+# The port budgets count from the register nearest the clock's mean
+# arrival, which the mode's SDC finds once the tree is in. The written SDC
+# names that register's clock pin and needs nothing else to be read.
+set ::clock_tree_built 1
+read_sdc constraints/ifq_$::env(HANDOFF_MODE).sdc
+write_sdc -no_timestamp $::env(HANDOFF_DIR)/constraints/ifq_$::env(HANDOFF_MODE).sdc
