@@ -104,9 +104,54 @@ Constraints
 Clocks and resets
 -----------------
 
-``clk`` must reach the block's clock pin with the core's other blocks; the block's own tree adds up to 350 ps of insertion delay (282 ps measured in the first routed layout) with at most 80 ps of skew. The port budgets count from the mean arrival at the block's registers, not from the clock pin, so the core's tree must be balanced against that arrival, which the timing models state. ``ring_clk`` (100 MHz) and ``tap_tck`` (25 MHz) are asynchronous to ``clk`` and to each other in every mode except scan shift, where the tester drives ``clk`` and ``ring_clk`` together at 100 MHz.
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` may assert at any time; its release is synchronized inside. ``ring_rst_n`` is sampled on ``ring_clk`` like the other ring ports. ``tap_trst_n`` is asynchronous and must be asserted at power-up, with or without ``tap_tck`` running.
+   * - clock
+     - rate
+     - insertion delay inside the block
+   * - ``clk``
+     - 800 MHz (100 MHz in scan shift)
+     - 263.5 ps at the slow corner and 152.5 ps at the fast one, with 20.4 and 13.6 ps of skew, in func and capture (route-05)
+   * - ``ring_clk``
+     - 100 MHz
+     - not bounded, timed as propagated
+   * - ``tap_tck``
+     - 25 MHz
+     - not bounded, timed as propagated
+
+The block's own tree is held to 350 ps of insertion delay and 80 ps of skew in the func and capture modes. The port budgets count from the mean arrival at the block's registers, not from the clock pin, so the core's tree must deliver ``clk`` to the block's pin that much earlier than to the registers it talks to. The timing models carry the tree, so the core sees this directly when it times with them. ``ring_clk`` and ``tap_tck`` are asynchronous to ``clk`` and to each other in every mode except scan shift, where the tester drives ``clk`` and ``ring_clk`` together at 100 MHz.
+
+Each reset acts on its own domain only (Rosasite-IFQ interface, Resets), so the three can be applied in any order. At power-up all three must be asserted: ``rst_n`` may assert without a clock, and its release is synchronized on ``clk``; ``ring_rst_n`` is sampled on ``ring_clk`` like the other ring inputs, so ``ring_clk`` must run for at least one edge while it is low; ``tap_trst_n`` is asynchronous and works with ``tap_tck`` stopped. The usual order is to release the ring first, write the configuration through it, and then release the core, because the core loads the ring's configuration at the release of each core reset.
+
+After its reset the ring holds the defaults: all three fusions on, a pack width of 8 and 48 initial credits. The core starts its credit count at ``init_credits`` when it leaves reset, so decode must start with the same count, and returns one credit for each entry it receives. A new ``init_credits`` takes effect at the next core reset only. The core raises ``fetch_ready`` within eight cycles of the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+     - clock
+   * - ``fetch_*`` inputs
+     - arrive by 560 ps
+     - ``clk``
+   * - ``redirect_valid``
+     - arrives by 680 ps
+     - ``clk``
+   * - ``credit_return``
+     - arrives by 625 ps
+     - ``clk``
+   * - ``fetch_ready``, ``mop_*``
+     - 500 ps left for the receiver
+     - ``clk``
+   * - ``ring_*``, ``scan_*``
+     - 4 ns
+     - ``ring_clk``
+   * - ``tap_*``
+     - 16 ns
+     - ``tap_tck``
+
+The budgets and how they were derived are in Rosasite-IFQ timing budgets. In scan shift every port gets 4 ns against the 100 MHz clocks.
 
 Scan chains
 -----------
@@ -521,4 +566,6 @@ The failing case is what a tester reads with the planted fault of ``tests/faults
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on an M8 and M9 mesh that the core's bumps feed directly. The static drop limit is shared between the levels: the block's own share is 2.4% of 0.7 V at the workload's power, measured with the bumps of the core's plan (50 um pitch, alternating VDD and VSS, the first 25 um in from the block's lower left corner). A different bump placement at the core must be checked again.
+The block has one supply pair, VDD and VSS, on an M8 and M9 mesh that the core's bumps feed directly: a 1.6 um strap of each rail every 6 um on both layers, with the pins of the abstract on both. The static drop limit is shared between the levels, and the block's own share is 2.4% of 0.7 V at the workload's power. It is measured with the bumps of the core's plan, on a 50 um grid, VDD and VSS alternating like a checkerboard, the first (VDD) 25 um in from the block's lower left corner, each on a 20 um pad over the M9 straps. A different bump placement at the core must be checked again.
+
+The block draws 66.0 mW at the typical corner on the workload run at 800 MHz (route-05): 44.7 mW in the ten register files, 11.9 mW in combinational logic, 6.8 mW in registers, 2.6 mW in the clock tree and 1.3 mW of leakage. Each register file draws 4.45 to 4.50 mW by its Liberty view, above the specification's 1.5 mW a queue bank and 0.8 mW a record macro, and the drop is judged at that power: 1.73% on VDD and 1.52% on VSS (route-05). The register files' views are typical-only, so these figures are estimates.

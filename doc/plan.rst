@@ -287,7 +287,7 @@ Signals route on M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7 and 
 Clock tree
 ----------
 
-The core tree reaches about 6,000 registers and the 20 macro clock pins (``wclk`` and ``rclk``). Insertion delay must stay at or below 350 ps and skew at or below 80 ps in func and capture modes, counted at register and macro clock pins. The tree is built in LVT from a root at the die centre, with the macro clock pins on the register tree rather than on a macro tree of their own, because the tree builder otherwise clocks the macros well before the flops around them. A macro clock pin is 25 fF, as much as 60 register clock pins, so each macro gets a BUFx12f of its own beside its pins, fed from the net above the nearest leaf buffer; hung straight on a leaf, the macros came out as the latest sinks and slowed the flops beside them (runs/route-01.rst). The tree builder's skew bound is 50 ps, and the routed tree measured 273 ps of insertion and 28 ps of skew at the slow corner. Clock gates (``ICGx1`` behind ``ifq_clock_gate``) sit inside the tree and are balanced with it.
+The core tree reaches about 6,000 registers and the 20 macro clock pins (``wclk`` and ``rclk``). Insertion delay must stay at or below 350 ps and skew at or below 80 ps in func and capture modes, counted at register and macro clock pins. The tree is built in LVT from a root at the die centre, with the macro clock pins on the register tree rather than on a macro tree of their own, because the tree builder otherwise clocks the macros well before the flops around them. A macro clock pin is 25 fF, as much as 60 register clock pins, so each macro gets a BUFx12f of its own beside its pins, fed from the net above the nearest leaf buffer; hung straight on a leaf, the macros came out as the latest sinks and slowed the flops beside them (runs/route-01.rst). The tree builder's skew bound is 50 ps, and the routed tree measures 263.5 ps of insertion and 20.4 ps of skew at the slow corner in func and capture (route-05). Clock gates (``ICGx1`` behind ``ifq_clock_gate``) sit inside the tree and are balanced with it.
 
 Power and IR drop
 -----------------
@@ -324,6 +324,8 @@ Timing
 ------
 
 The block is one level, so its flat timing is its own timing and no separate flat analysis is needed. The port budgets, crossings and mode settings are derived in Rosasite-IFQ timing budgets.
+
+Synthesis reads the LVT, RVT and SLVT libraries together and maps each path to the cells that meet the clock with the least leakage, and the flow's repair does the same. The clock tree is LVT and the scan flops mostly RVT. The routed block ends up 72% RVT, 22% LVT and 6.1% SLVT (route-05), well inside the 35% SLVT limit. We leave that mix as built. At the typical corner an LVT cell leaks about ten times as much as its RVT twin and an SLVT cell about a hundred times (INVx2), the chip carries twelve copies of the block, and timing is met without moving more cells to the faster flavours.
 
 RTL freeze
 ----------
