@@ -13,3 +13,4 @@ route-03,sign-off (open),36.7,0.0,13.0,,0,7843.9,61074
 route-04,sign-off (power ir slack),23.6,0.0,14.2,108,0,7841.6,60747
 route-05,sign-off (open),23.6,0.0,14.2,108,0,7841.6,60747
 handoff-01,hand-off views read back,,,,,,,
+release-01,release run (failed on mutants),23.6,0.0,14.2,108,0,7841.6,60747
