@@ -20,7 +20,7 @@ endif
 
 FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/,floorplan.tcl scan_twin.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl)
 
-.PHONY: all synth floorplan global-place place cts global-route route final bumps \
+.PHONY: all synth floorplan global-place place cts global-route route final bumps spare-list \
 	ci-flow timing equivalence check-floorplan check-floorplan-fails clean-flow
 
 all: place
@@ -50,7 +50,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
 
 global-place: $(RESULTS)/3_3_place_gp.def
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/check_placed.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(addprefix flow/,global_place_done.tcl scan_stitch.tcl check_placed.tcl spares.tcl)
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: $(RESULTS)/3_place.def
@@ -125,6 +125,26 @@ check-floorplan-fails: $(RESULTS)/3_place.def
 	! CHECK_DEF=$(RESULTS)/3_place.def CHECK_STAGE=placed \
 		SETTINGS="flow/config.mk tests/cases/floorplan_m8_signals.mk" $(CHECK_FLOORPLAN)
 
+# A cluster with a NOR2 in place of a NAND2 must fail the spare mix.
+.PHONY: check-spares-fails
+check-spares-fails: $(RESULTS)/3_place.def
+	mkdir -p $(BUILD)/spares
+	sed -f tests/cases/spare_wrong_cell.sed $< > $(BUILD)/spares/wrong_cell.def
+	! CHECK_DEF=$(BUILD)/spares/wrong_cell.def CHECK_STAGE=placed SETTINGS=flow/config.mk \
+		$(CHECK_FLOORPLAN) > $(BUILD)/spares/wrong_cell.log 2>&1
+	grep '^FAIL  spare_cells' $(BUILD)/spares/wrong_cell.log
+	rm $(BUILD)/spares/wrong_cell.def
+
+# Spare cells of the final layout for metal-only fixes, compared by sign-off
+# with the committed copy in doc/
+SPARE_LIST = $(BUILD)/spares/spare_cells.csv
+
+spare-list: $(SPARE_LIST)
+
+$(SPARE_LIST): $(RESULTS)/6_final.def scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 scripts/spare_list.py $< $@
+
 # Gate-level simulation
 # The kit models its cells for RVT only. LVT and SLVT cells differ from them
 # in name alone, so they get renamed copies.
@@ -194,7 +214,7 @@ xcheck: $(RESULTS)/$(XCHECK_STAGE).def $(CELL_MODELS) $(RTL_FILES) $(XCHECK_BENC
 # on which it must fail.
 FINAL = $(RESULTS)/6_final
 CHECK_CLOCK = $(LAYOUT_TCL) scripts/check_clock_tree.tcl
-OWN_CHECKS = check-floorplan check-floorplan-fails check-final check-clock check-clock-fails \
+OWN_CHECKS = check-floorplan check-floorplan-fails check-spares-fails check-final check-clock check-clock-fails \
 	check-vt check-vt-fails scan-sim xcheck
 
 .PHONY: check-final check-clock check-clock-fails check-vt check-vt-fails own-checks picture signoff
@@ -256,6 +276,7 @@ handoff: $(FINAL).gds $(FINAL).def $(FINAL).spef
 	cp $(FINAL).gds $(HANDOFF)/ifq.gds
 	cp $(FINAL).spef $(HANDOFF)/ifq.spef
 	python3 scripts/scan_chains.py $(FINAL).def $(HANDOFF)/scan_chains.tsv
+	python3 scripts/spare_list.py $(FINAL).def $(HANDOFF)/spare_cells.csv
 	ls $(HANDOFF) $(HANDOFF)/constraints
 
 # Layout picture of the README
@@ -280,7 +301,7 @@ $(error sign-off reads the layout from build/, so make signoff needs BUILD=build
 endif
 endif
 
-signoff: $(FINAL).gds $(FINAL).def $(FINAL).spef signoff/ifq_bumps.toml
+signoff: $(FINAL).gds $(FINAL).def $(FINAL).spef signoff/ifq_bumps.toml $(SPARE_LIST)
 	@failed=0; \
 	echo "== sign-off"; \
 	signoff run signoff/ifq.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 || failed=1; \

@@ -53,8 +53,9 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-# The stitching runs the checks after global placement once the chains are in.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# After global placement the chains are stitched and checked, and the spare
+# cells are added.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 
 export FLOORPLAN_UTILIZATION = 0.46
 export FLOORPLAN_ASPECT      = 1.5
@@ -77,6 +78,13 @@ export MACRO_PLACE_HALO  = 1.0 1.08
 # The core reset synchronizer and the TAP keep plain flops.
 export SCAN_EXCLUDE = u_core_rst.* u_tap.*
 export SCAN_CHAINS  = 16
+
+# Spare cells
+# 44 clusters of 14 cells, about 1% of the final cell count, on a grid of
+# 7 x 5 tiles (doc/plan.rst, Spare cells)
+export SPARE_PREFIX   = spare_
+export SPARE_GRID     = 7 5
+export SPARE_CLUSTERS = 44
 
 # Placement
 export GPL_TIMING_DRIVEN      = 1

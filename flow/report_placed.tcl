@@ -44,6 +44,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slo
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
+set spares 0
 set area 0.0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -52,6 +53,9 @@ foreach inst [$block getInsts] {
         continue
     }
     incr cells
+    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+        incr spares
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt
@@ -59,5 +63,5 @@ foreach inst [$block getInsts] {
 }
 set channel [open $report a]
 puts $channel "== size"
-puts $channel [format "placed cells %d, cell area %.1f um2, SLVT %.1f%%" $cells $area [expr {100.0 * $slvt / $cells}]]
+puts $channel [format "placed cells %d (%d spare cells and their ties), cell area %.1f um2, SLVT %.1f%%" $cells $spares $area [expr {100.0 * $slvt / $cells}]]
 close $channel

@@ -355,6 +355,3 @@ puts "Scan chains: $chain_count chains of [lsort -integer -unique $lengths] flop
 if {[tcl::mathop::+ {*}$lengths] != $flop_count} {
     error "the chains hold [tcl::mathop::+ {*}$lengths] of $flop_count scan flops"
 }
-
-# Checks after global placement, now on the stitched netlist
-source $::env(FLOW_DIR)/check_placed.tcl

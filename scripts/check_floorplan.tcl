@@ -247,7 +247,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
         incr scan
-    } elseif {[string match DFF* $master]} {
+    } elseif {[string match DFF* $master] && ![string match $setting(SPARE_PREFIX)* [$inst getName]]} {
         set excluded 0
         foreach pattern $setting(SCAN_EXCLUDE) {
             if {[string match $pattern [$inst getName]]} {
@@ -261,6 +261,81 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {$scan > 0 && ![llength $plain]}] \
     "$scan scan flops, [llength $plain] plain flops outside the reset synchronizer and TAP [lrange $plain 0 4]"
+
+# Spare cells
+# Once placed, every cluster holds the planned mix and its two tie cells.
+# Each spare input is on a tie net of its own cluster, each output is open,
+# and no other cell shares those nets, so spare flops are on no clock or
+# chain. A cluster stays within a few microns of its first cell.
+if {$::env(CHECK_STAGE) eq "placed"} {
+    set mix {
+        NAND2x1 2 NOR2x1 2 INVx2 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 XOR2x1 1 AO22x1 1 BUFx4 1
+        DFFHQNx1 1 DFFASRHQNx1 1 TIELOx1 1 TIEHIx1 1
+    }
+    set mix [lsort -stride 2 $mix]
+    array set cluster_masters {}
+    array set cluster_origin {}
+    set spare_faults {}
+    set spares 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp "^$setting(SPARE_PREFIX)(\\d+)_" $name -> cluster]} {
+            continue
+        }
+        set master [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""]
+        dict incr cluster_masters($cluster) $master
+        if {![string match TIE* $master]} {
+            incr spares
+        }
+        set box [$inst getBBox]
+        if {![info exists cluster_origin($cluster)]} {
+            set cluster_origin($cluster) [list [$box xMin] [$box yMin]]
+        }
+        lassign $cluster_origin($cluster) x0 y0
+        if {abs([$box xMin] - $x0) > 10 * $dbu || abs([$box yMin] - $y0) > 10 * $dbu} {
+            lappend spare_faults "$name stands apart from its cluster"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {[string match TIE* $master]} {
+                    continue
+                }
+                if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                    lappend spare_faults "$name/$pin drives a load"
+                }
+                continue
+            }
+            if {$net eq "NULL"} {
+                lappend spare_faults "$name/$pin is open"
+                continue
+            }
+            foreach other [$net getITerms] {
+                set owner [[$other getInst] getName]
+                if {![string match "$setting(SPARE_PREFIX)${cluster}_*" $owner]} {
+                    lappend spare_faults "$name/$pin shares a net with $owner"
+                } elseif {[$other isOutputSignal] && ![string match TIE* [[[$other getInst] getMaster] getName]]} {
+                    lappend spare_faults "$name/$pin is driven by $owner"
+                }
+            }
+        }
+    }
+    set wrong_mix {}
+    foreach cluster [lsort [array names cluster_masters]] {
+        if {[lsort -stride 2 $cluster_masters($cluster)] ne $mix} {
+            lappend wrong_mix $cluster
+        }
+    }
+    set clusters [array size cluster_masters]
+    verdict spare_cells [expr {$clusters == $setting(SPARE_CLUSTERS) && ![llength $wrong_mix]}] \
+        "$spares spare cells in $clusters clusters, $setting(SPARE_CLUSTERS) planned, [llength $wrong_mix] clusters off the planned mix [lrange $wrong_mix 0 4]"
+    verdict spare_ties [expr {$spares > 0 && ![llength $spare_faults]}] \
+        "[llength $spare_faults] faults in tied inputs, open outputs and cluster spread [lrange $spare_faults 0 3]"
+}
 
 # Scan chains
 # Until the chains are stitched, each scan flop takes its own output on SI.

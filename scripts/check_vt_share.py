@@ -24,11 +24,14 @@ def main():
     if not components:
         sys.exit(f"check_vt_share: no COMPONENTS in {sys.argv[1]}")
 
+    # Spare cells and their tie cells count as cells, and are named apart.
     counts = {"L": 0, "R": 0, "SL": 0}
-    for master in re.findall(r"^\s*-\s+\S+\s+(\S+)", components[1], re.M):
+    spares = 0
+    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components[1], re.M):
         flavour = CELL.search(master)
         if flavour and not PHYSICAL.match(master):
             counts[flavour[1]] += 1
+            spares += name.startswith("spare_")
     cells = sum(counts.values())
     if not cells:
         sys.exit(f"check_vt_share: no standard cells in {sys.argv[1]}")
@@ -36,7 +39,7 @@ def main():
     share = 100.0 * counts["SL"] / cells
     verdict = "pass" if share <= LIMIT_PCT else "FAIL"
     print(f"{verdict}  slvt_share: {share:.1f}% of {cells} cells ({counts['SL']} SLVT, "
-          f"{counts['R']} RVT, {counts['L']} LVT), limit {LIMIT_PCT:.0f}%")
+          f"{counts['R']} RVT, {counts['L']} LVT), {spares} of them spare cells and their ties, limit {LIMIT_PCT:.0f}%")
     sys.exit(0 if verdict == "pass" else 1)
 
 

@@ -93,12 +93,15 @@ units = [
     ("queue", "queue and records", 0x009E73),
     ("dequeue", "dequeue and output", 0xD55E00),
     ("test", "ring, TAP, BIST", 0xCC79A7),
+    ("spare", "spare cells", 0x000000),
 ]
 macro_names = ("fakeregfile_64x64", "fakeregfile_32x46")
 physical_prefixes = ("TAPCELL", "FILLER", "DECAP")
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spare"
     if name.startswith(("u_front.u_pack.", "u_front.u_merge.")):
         return "pack"
     if name.startswith("u_front."):

@@ -119,3 +119,8 @@ to_ns = "steady_end_ns"
 [[fault]]
 patch = "tests/faults/ram_stuck_bit.patch"
 fails = "bench"
+
+# Spare cell list for metal-only fixes, as handed over
+[[rebuilt]]
+committed = "doc/spare_cells.csv"
+built = "build/spares/spare_cells.csv"

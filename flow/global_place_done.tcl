@@ -1,0 +1,8 @@
+# After global placement
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Checks on the stitched netlist, before the spare cells come in
+source $::env(FLOW_DIR)/check_placed.tcl
+
+source $::env(FLOW_DIR)/spares.tcl
