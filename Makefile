@@ -10,6 +10,7 @@ FLOW_WORK = $(BUILD)/flow
 RESULTS = $(FLOW_WORK)/results/asap7/ifq/base
 LOGS = $(FLOW_WORK)/logs/asap7/ifq/base
 FLOW_SDC ?= constraints/ifq_flow.sdc
+FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/,clocks.tcl ports.tcl crossings.tcl)
 
 include tools/tools.mk
 
@@ -28,7 +29,7 @@ all: place
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) $(SYNTH_DIR) $(FLOW_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -36,7 +37,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 
 # Layout
 # A new netlist starts the layout afresh, so no stage of an older one is left behind.
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FLOW_SDC)
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FLOW_SDC_FILES)
 	rm -rf $(FLOW_WORK)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v

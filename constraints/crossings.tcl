@@ -52,8 +52,11 @@ set_false_path -hold -from $scan_config -to [get_clocks clk]
 
 # Core reset
 # rst_n asserts without a clock and is released through u_core_rst, so outside
-# the scan modes it is bounded like a crossing and has no hold check.
+# the scan modes it is bounded like a crossing and has no hold check. The flow
+# keeps the hold check of shift (ports.tcl).
 if {$ifq_mode in {func bist flow}} {
     set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+}
+if {$ifq_mode in {func bist}} {
     set_false_path -hold -from [get_ports rst_n]
 }

@@ -38,8 +38,13 @@ set_input_delay {*}$core_clock -min 0 [get_ports credit_return*]
 
 # Core reset
 # In shift the tester drives rst_n straight past the reset synchronizer, as a port of clk.
+# Once the tree is built, the flow takes the hold side of that, so that hold
+# repair sees the removal checks at the synchronizer. Setup keeps the crossing
+# bound of func, and synthesis and placement see no change.
 if {$ifq_mode eq "shift"} {
     set_input_delay {*}$core_clock -max 4000 [get_ports rst_n]
+    set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+} elseif {$ifq_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
     set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 }
 
