@@ -258,24 +258,29 @@ own-checks: $(OWN_CHECKS)
 # parasitics and the chain description traced from the final DEF.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_MODES = func shift capture bist
+# The parasitics and the SDC come from OpenROAD, as at sign-off. The layout
+# tool's extraction and timer read setup 6 ps short of it (runs/handoff-02.rst).
+HANDOFF_TCL = openroad -no_splash -no_init -threads $(THREADS) -exit
 
 .PHONY: handoff
-handoff: $(FINAL).gds $(FINAL).def $(FINAL).spef
+handoff: $(FINAL).gds $(FINAL).def
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	FINAL_DEF=$(FINAL).def HANDOFF_SPEF=$(HANDOFF)/ifq.spef \
+		$(HANDOFF_TCL) flow/handoff_spef.tcl > $(HANDOFF)/spef.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/spef.log; exit 1; }
 	for corner in SS FF; do \
-		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner FINAL_ODB=$(FINAL).odb FINAL_SPEF=$(FINAL).spef \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner FINAL_ODB=$(FINAL).odb FINAL_SPEF=$(HANDOFF)/ifq.spef \
 			$(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
 	done
 	mv $(HANDOFF)/ifq_SS.lib $(HANDOFF)/ifq_slow.lib
 	mv $(HANDOFF)/ifq_FF.lib $(HANDOFF)/ifq_fast.lib
 	for mode in $(HANDOFF_MODES); do \
-		HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode FINAL_ODB=$(FINAL).odb FINAL_SPEF=$(FINAL).spef \
-			$(LAYOUT_TCL) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode FINAL_DEF=$(FINAL).def HANDOFF_SPEF=$(HANDOFF)/ifq.spef \
+			$(HANDOFF_TCL) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
 	done
 	cp $(FINAL).gds $(HANDOFF)/ifq.gds
-	cp $(FINAL).spef $(HANDOFF)/ifq.spef
 	python3 scripts/scan_chains.py $(FINAL).def $(HANDOFF)/scan_chains.tsv
 	python3 scripts/spare_list.py $(FINAL).def $(HANDOFF)/spare_cells.csv
 	ls $(HANDOFF) $(HANDOFF)/constraints
