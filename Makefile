@@ -252,10 +252,11 @@ check-vt-fails:
 own-checks: $(OWN_CHECKS)
 
 # Hand-off views
-# The abstract, netlist and one timing model a corner, each corner in a
-# session of its own so that the fast model keeps the fast clock-to-output,
-# then the SDC of each mode resolved on the final layout, the GDS, the
-# parasitics and the chain description traced from the final DEF.
+# The parasitics first, then the abstract, netlist and one timing model a
+# corner, each corner in a session of its own so that the fast model keeps
+# the fast clock-to-output, then the SDC of each mode at each corner resolved
+# on the final layout, the GDS, and the chain description and spare list
+# traced from the final DEF.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_MODES = func shift capture bist
 # The parasitics and the SDC come from OpenROAD, as at sign-off. The layout
@@ -276,9 +277,13 @@ handoff: $(FINAL).gds $(FINAL).def
 	mv $(HANDOFF)/ifq_SS.lib $(HANDOFF)/ifq_slow.lib
 	mv $(HANDOFF)/ifq_FF.lib $(HANDOFF)/ifq_fast.lib
 	for mode in $(HANDOFF_MODES); do \
-		HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode FINAL_DEF=$(FINAL).def HANDOFF_SPEF=$(HANDOFF)/ifq.spef \
-			$(HANDOFF_TCL) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
-			|| { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
+		for corner in SS FF; do \
+			name=$${mode}_$$([ $$corner = SS ] && echo slow || echo fast); \
+			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/constraints/ifq_$$name.sdc \
+				FINAL_DEF=$(FINAL).def HANDOFF_SPEF=$(HANDOFF)/ifq.spef \
+				$(HANDOFF_TCL) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$name.log 2>&1 \
+				|| { tail -20 $(HANDOFF)/sdc_$$name.log; exit 1; }; \
+		done; \
 	done
 	cp $(FINAL).gds $(HANDOFF)/ifq.gds
 	python3 scripts/scan_chains.py $(FINAL).def $(HANDOFF)/scan_chains.tsv

@@ -1,10 +1,11 @@
-# Constraints of one mode as plain SDC, resolved on the final layout
+# Constraints of one mode at one corner as plain SDC, resolved on the final layout
 
 set platform $::env(PLATFORM_DIR)
+set corner $::env(HANDOFF_CORNER)
 
 foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
     foreach vt {L R SL} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${release}
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${release}
     }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
@@ -23,8 +24,9 @@ read_spef $::env(HANDOFF_SPEF)
 # arrival, which the mode's SDC finds once the tree is in. This runs in
 # OpenROAD on the hand-off parasitics, as sign-off does, because the layout
 # tool's timer picks another register, about 1 ps apart, on the same SPEF.
-# The written SDC names that register's clock pin and needs nothing else to
-# be read.
+# The register differs between the corners, so each corner gets its own
+# file. The written SDC names that register's clock pin and needs nothing
+# else to be read.
 set ::clock_tree_built 1
 read_sdc constraints/ifq_$::env(HANDOFF_MODE).sdc
-write_sdc -no_timestamp $::env(HANDOFF_DIR)/constraints/ifq_$::env(HANDOFF_MODE).sdc
+write_sdc -no_timestamp $::env(HANDOFF_SDC)
