@@ -14,3 +14,8 @@ route-04,sign-off (power ir slack),23.6,0.0,14.2,108,0,7841.6,60747
 route-05,sign-off (open),23.6,0.0,14.2,108,0,7841.6,60747
 handoff-01,hand-off views read back,,,,,,,
 release-01,release run (failed on mutants),23.6,0.0,14.2,108,0,7841.6,60747
+route-06,sign-off (open),32.6,0.0,12.7,150,0,7987.2,62074
+grid-01,eleven layouts compared at routing,,,,,,,
+mutants-01,mutant check at patience 30,,,,,,,
+handoff-02,hand-off views traced and read back,,,,,,,
+route-07,sign-off (open),32.6,0.0,12.7,150,0,7987.2,62074
