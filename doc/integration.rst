@@ -6,7 +6,7 @@ Rosasite-IFQ is handed to core integration as a hard block with the views below.
 Views
 -----
 
-``make handoff`` writes the views from the final layout into ``build/handoff/``. The abstract, the netlist and the two timing models are written from the final database by the layout tool (``flow/handoff.tcl``), in one session a corner, so that neither model carries delays of the other corner. The GDS and the parasitics are the flow's own results, copied, and the chain description is traced from the final DEF. None of the views is committed, because each is rebuilt from the committed sources.
+``make handoff`` writes the views from the final layout into ``build/handoff/``. The parasitics are extracted first, in OpenROAD as sign-off extracts them. The abstract, the netlist and the two timing models are then written from the final database and those parasitics by the layout tool (``flow/handoff.tcl``), in one session a corner, so that neither model carries delays of the other corner. The GDS is the flow's own, copied, and the chain description and the spare list are traced from the final DEF. None of the views is committed, because each is rebuilt from the committed sources.
 
 .. list-table::
    :header-rows: 1
@@ -28,13 +28,16 @@ Views
      - the final database, scan chains included
    * - parasitics
      - ``ifq.spef``
-     - the flow's extraction of the final layout
+     - OpenROAD's extraction of the final DEF, as at sign-off (``flow/handoff_spef.tcl``)
    * - constraints
      - ``constraints/``
-     - the SDC of each mode, resolved on the final layout (see Constraints)
+     - the SDC of each mode at each corner, resolved in OpenROAD on the final layout and ``ifq.spef`` (see Constraints)
    * - scan chains
      - ``scan_chains.tsv``
      - ``scripts/scan_chains.py`` on the final DEF (see Scan chains)
+   * - spare cells
+     - ``spare_cells.csv``
+     - ``scripts/spare_list.py`` on the final DEF (see Spare cells), also committed as doc/spare_cells.csv
 
 The macros have a typical-only Liberty view, derated by 10% in every analysis, so every figure that rests on them is an estimate.
 
@@ -81,25 +84,31 @@ Each model is one Liberty cell, ``ifq``, for one corner (``ifq_slow.lib`` at SS,
 * clock-to-output at every output (``tap_tdo`` from the falling edge of ``tap_tck``),
 * insertion delay on each clock pin as minimum and maximum clock tree paths, with minimum period and pulse width.
 
-The setup and hold values already include the block's on-chip variation (0.95 early, 1.05 late), while the clock-to-output arcs are written without it. The core must therefore read the model with that derate on the block instance's cell delays alone (``set_timing_derate -early 0.95`` and ``-late 1.05`` in OpenSTA, without ``-cell_check``), so that the checks are not derated twice. Read that way, both models matched flat timing of the final layout to within 0.6 ps on every port arc that we compared, apart from ``rst_n`` (below and in run record handoff-01). Without the derate the clock-to-output times come out 5% short, which is 30 ps on ``fetch_ready`` at SS.
+The setup and hold values already include the block's on-chip variation (0.95 early, 1.05 late), while the clock-to-output arcs are written without it. The core must therefore read the model with that derate on the block instance's cell delays alone (``set_timing_derate -early 0.95`` and ``-late 1.05`` in OpenSTA, without ``-cell_check``), so that the checks are not derated twice. Read that way, both models matched flat timing of the final layout to within 0.4 ps on every port arc that we compared, apart from ``rst_n`` (below and in run record handoff-02). Without the derate the clock-to-output times come out 5% short, which is 30 ps on ``fetch_ready`` at SS.
 
 The model has these limits:
 
 * It covers the func mode alone. ``scan_mode`` and ``scan_en`` are held low there, so they have no arcs. The test modes are timed flat, with the mode's SDC, the netlist and the parasitics.
-* ``rst_n`` has a setup arc only, which is the recovery of the reset synchronizer's flops against the block's tree. The block's own SDC bounds ``rst_n`` instead as a crossing of one ``clk`` period without clock latency, so the two differ by the tree's latency at those flops (195 ps at SS and 120 ps at FF in run record handoff-01). The release is synchronized inside, so no hold check applies.
+* ``rst_n`` has a setup arc only, which is the recovery of the reset synchronizer's flops against the block's tree. The block's own SDC bounds ``rst_n`` instead as a crossing of one ``clk`` period without clock latency, so the two differ by the tree's latency at those flops (224 ps at SS and 143 ps at FF in run record handoff-02). The release is synchronized inside, so no hold check applies.
 * It has no clock uncertainty and no arc between two clocks. The three clocks are asynchronous, and the crossings inside the block are covered by the block's sign-off.
 * Paths inside the block (register to register, the crossings, the internal resets) are not in the model. Neither are exceptions with ``-through`` or ``-to``, which the tool leaves out with a warning, but the read-back found no port path that one of them covers.
-* It has no power data. Its ``area`` is the area of the placed cells (9,843 um2 in handoff-01), not of the outline, which the LEF gives.
+* It has no power data. Its ``area`` is the area of the placed cells (9,986.6 um2 in handoff-02, spare cells included), not of the outline, which the LEF gives.
 
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``ifq.v`` is the flat final netlist with the sixteen scan chains stitched. Tap, filler and decap cells are left out, since they have no function. ``ifq.spef`` is the flow's extraction of the final layout with the platform's single set of RC rules, and it serves both corners. Netlist and SPEF use the same names, so together with the cell libraries they can stand in for the model in flat timing of the core.
+``ifq.v`` is the flat final netlist with the sixteen scan chains stitched and the spare cells in. Tap, filler and decap cells are left out, since they have no function. ``ifq.spef`` is extracted from the final DEF in OpenROAD with the platform's single set of RC rules and the cut resistances of the platform's wire settings, exactly as sign-off extracts it (``flow/handoff_spef.tcl``), and it serves both corners. The flow's own extraction of the same layout gives a net about 15% more capacitance and reads func setup about 5 ps worse, so it is not handed over. Netlist and SPEF use the same names, so together with the cell libraries they can stand in for the model in flat timing of the core.
 
 Constraints
 ~~~~~~~~~~~
 
-``constraints/`` holds one plain SDC for each mode, ``ifq_func.sdc``, ``ifq_shift.sdc``, ``ifq_capture.sdc`` and ``ifq_bist.sdc``, in ps and fF. The block's own SDC counts each port budget from the register nearest the clock's mean arrival, which it finds once the tree is built, so ``flow/handoff_sdc.tcl`` reads each mode on the final layout and writes it out again with that register's clock pin as ``-reference_pin``. The written files need nothing else to be read.
+``constraints/`` holds one plain SDC for each mode and corner, ``ifq_MODE_slow.sdc`` and ``ifq_MODE_fast.sdc`` for the modes func, shift, capture and bist, in ps and fF. The block's own SDC counts each port budget from the register nearest the clock's mean arrival, which it finds once the tree is built, and that register is not the same at the two corners. So ``flow/handoff_sdc.tcl`` reads each mode in OpenROAD on the final layout, the hand-off SPEF and the corner's libraries, and writes it out again with that register's clock pin as ``-reference_pin``. The written files need nothing else to be read. A slow file must be timed with the SS libraries and a fast file with the FF libraries.
+
+Read in OpenROAD (OpenSTA) that way, with the netlist and ``ifq.spef``, the func, capture and bist files give sign-off's worst setup and hold slack to the hundredth of a picosecond, and the shift files its setup (run record handoff-02). Nothing beyond the files has to be set for those: the SDC carries the uncertainty, the OCV derates, the macros' extra derate, the drivers and the loads.
+
+Shift hold needs one more setting. In shift ``scan_en`` is held at 1, and OpenSTA with the kit's ICG model passes no clock edge through a clock gate whose test enable is held high, so the registers behind the gates go untimed. The core must read the kit's sequential libraries with the ``when`` condition of the ICG cells' CLK to GCLK arc removed, as sign-off does. Read so, the shift files give hold 18.6 ps at SS and 13.0 ps at FF, against sign-off's 19.7 and 12.7 ps, because their reference register was resolved with the kit's model. Read with the kit's model, they give 42.7 and 18.2 ps, which leave those registers out and are not to be trusted.
+
+Another timer can differ. The layout tool, for one, times one conditional arc of an AO33 cell 5 ps slower than OpenSTA and so reads a different worst path, and an SDC resolved on another extraction picks another reference register, about 1 ps apart.
 
 Clocks and resets
 -----------------
@@ -112,7 +121,7 @@ Clocks and resets
      - insertion delay inside the block
    * - ``clk``
      - 800 MHz (100 MHz in scan shift)
-     - 263.5 ps at the slow corner and 152.5 ps at the fast one, with 20.4 and 13.6 ps of skew, in func and capture (route-05)
+     - 289.2 ps at the slow corner and 179.2 ps at the fast one, with 34.1 and 29.5 ps of skew, in func and capture (route-07)
    * - ``ring_clk``
      - 100 MHz
      - not bounded, timed as propagated
@@ -563,9 +572,70 @@ Before the next run the run bit must go back to 0: load BIST_CTRL again and shif
 
 The failing case is what a tester reads with the planted fault of ``tests/faults/ram_stuck_bit.patch`` applied to the macro model, which forces data bit 48 of every 64x64 bank to read 0. Every read of 1 in elements 3 and 5 then fails on the eight queue banks, while the two record macros pass. We checked both the passing and the failing value in a simulation of the ``tap_bist`` run, the second with the patch applied to a copy of the model.
 
+Spare cells
+-----------
+
+The block carries 616 spare cells in 44 clusters for logic fixes in metal alone (Rosasite-IFQ plan, Spare cells). Each cluster ``spare_NN`` holds the cells below, named ``spare_NN_KIND_I``, with a TIELO cell ``spare_NN_tie_low`` on the net ``spare_NN_low`` and a TIEHI cell ``spare_NN_tie_high`` on ``spare_NN_high``. Every spare input is on one of those two nets and every spare output is open. All spares are RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - inputs tied
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_R
+     - 88
+     - A, B low
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_R
+     - 88
+     - A, B low
+   * - ``inv``
+     - INVx2_ASAP7_75t_R
+     - 88
+     - A low
+   * - ``aoi21``
+     - AOI21x1_ASAP7_75t_R
+     - 44
+     - A1, A2, B low
+   * - ``oai21``
+     - OAI21x1_ASAP7_75t_R
+     - 44
+     - A1, A2, B low
+   * - ``aoi22``
+     - AOI22x1_ASAP7_75t_R
+     - 44
+     - A1, A2, B1, B2 low
+   * - ``xor2``
+     - XOR2x1_ASAP7_75t_R
+     - 44
+     - A, B low
+   * - ``ao22``
+     - AO22x1_ASAP7_75t_R
+     - 44
+     - A1, A2, B1, B2 low
+   * - ``buf``
+     - BUFx4_ASAP7_75t_R
+     - 44
+     - A low
+   * - ``dff``
+     - DFFHQNx1_ASAP7_75t_R
+     - 44
+     - D, CLK low
+   * - ``dffr``
+     - DFFASRHQNx1_ASAP7_75t_R
+     - 44
+     - D, CLK low, SETN and RESETN high
+
+doc/spare_cells.csv gives every spare and tie cell with its cluster, lower left corner in um and orientation in the final layout. It is generated by ``scripts/spare_list.py`` from the final DEF (``make spare-list``), and sign-off compares the committed copy with the one built from the sources, so the two cannot drift apart. The same file is among the hand-off views.
+
+In a metal ECO the fix takes a spare from the nearest cluster, moves its inputs from the tie net to the new nets and connects its output. The database marks every spare, tie cell and tie net dont_touch, and that mark must be cleared on the cells that an ECO uses. A spare flop needs its clock pin connected to a leaf net of the core clock tree beside its cluster, which adds one clock pin to that buffer's load and a few picoseconds to its sinks, so clock skew must be checked again. The asynchronous set and reset of ``dffr`` are active low and stay on the TIEHI net unless the fix needs them. Spare flops are not scanned, so a fix that adds state lowers the stuck-at coverage by the faults of that flop and its cone.
+
 Power
 -----
 
 The block has one supply pair, VDD and VSS, on an M8 and M9 mesh that the core's bumps feed directly: a 1.6 um strap of each rail every 6 um on both layers, with the pins of the abstract on both. The static drop limit is shared between the levels, and the block's own share is 2.4% of 0.7 V at the workload's power. It is measured with the bumps of the core's plan, on a 50 um grid, VDD and VSS alternating like a checkerboard, the first (VDD) 25 um in from the block's lower left corner, each on a 20 um pad over the M9 straps. A different bump placement at the core must be checked again.
 
-The block draws 66.0 mW at the typical corner on the workload run at 800 MHz (route-05): 44.7 mW in the ten register files, 11.9 mW in combinational logic, 6.8 mW in registers, 2.6 mW in the clock tree and 1.3 mW of leakage. Each register file draws 4.45 to 4.50 mW by its Liberty view, above the specification's 1.5 mW a queue bank and 0.8 mW a record macro, and the drop is judged at that power: 1.73% on VDD and 1.52% on VSS (route-05). The register files' views are typical-only, so these figures are estimates.
+The block draws 66.3 mW at the typical corner on the workload run at 800 MHz (route-07): 44.7 mW in the ten register files, 12.2 mW in combinational logic, 6.8 mW in registers and 2.6 mW in the clock tree, with 1.4 mW of leakage among them. The spare cells draw only their leakage, under 0.1 uW. Each register file draws 4.46 to 4.50 mW by its Liberty view, above the specification's 1.5 mW a queue bank and 0.8 mW a record macro, and the drop is judged at that power: 1.73% on VDD and 1.51% on VSS (route-07). The register files' views are typical-only, so these figures are estimates.

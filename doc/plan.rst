@@ -284,17 +284,50 @@ The north edge has 175 um for 653 pins, one pin every 0.27 um, which is more tha
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7 and a mesh on M8 and M9, which carry power only.
 
+Spare cells
+-----------
+
+The block goes into twelve cores of a server chip, so a logic fix found after the base layers are taped out must be possible by changing metal and vias alone. The layout therefore carries spare cells, whose inputs are tied and whose outputs are open until an ECO wires them in.
+
+The mix follows the fixes that this logic is most likely to need: a missed term in an enable or a select (NAND2, NOR2, AOI21, OAI21, AOI22), an inverted condition (inverters), a parity or compare bit (XOR2), a changed select between two values (AO22 with an inverter on the select, since the kit has no 2:1 multiplexer), a slow or long new net (BUFx4), and a state bit or pipeline stage (a plain DFFHQNx1 and a DFFASRHQNx1 with asynchronous set and reset). Every spare is RVT, the block's main flavour, because a fix that needs more speed can take a stronger spare or a buffer, and a VT change is not a metal change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each cluster
+     - in the block
+   * - NAND2x1, NOR2x1, INVx2
+     - 2 each
+     - 88 each
+   * - AOI21x1, OAI21x1, AOI22x1, XOR2x1, AO22x1
+     - 1 each
+     - 44 each
+   * - BUFx4
+     - 1
+     - 44
+   * - DFFHQNx1, DFFASRHQNx1
+     - 1 each
+     - 44 each
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - 44 each
+
+A cluster holds 14 spares and its two tie cells. The 44 clusters give 616 spares, about 1% of the 62,074 placed cells, and take 89 um2 with their ties, 1.1% of the cell area. Every input is tied low through the cluster's TIELO cell, except the flop's asynchronous set and reset, which are tied high through its TIEHI cell so that they stay inactive. The flops' clock pins are tied low as well, so they are on no clock tree and in no scan chain, and they hold no state that a test would have to control.
+
+The clusters stand on a grid of 7 x 5 tiles over the core, each tile 25.0 x 23.4 um. Every tile that holds logic gets one cluster, which puts a spare of each kind within about 25 um of any cell. The other nine clusters go to the tiles with the most cells, in proportion to their count. In the final layout eight of them fell in the two northern tile rows, over the input stage and the window, and one in the southern row over the dequeue logic and output registers. The tiles of the bank row, where the pack network and merge sit between the macros, hold fewer cells because the macros take much of their area, and got one cluster each. A tile with two clusters places them side by side. A cluster that would fall on a macro or its halo moves to the nearer edge of the keep-out. The clusters are added after global placement by ``flow/spares.tcl``, before the first timing repair, and every spare cell, tie cell and tie net is marked dont_touch, so that repair neither sizes nor removes them. doc/spare_cells.csv lists every spare with its place in the final layout (Rosasite-IFQ integration notes, Spare cells).
+
 Clock tree
 ----------
 
-The core tree reaches about 6,000 registers and the 20 macro clock pins (``wclk`` and ``rclk``). Insertion delay must stay at or below 350 ps and skew at or below 80 ps in func and capture modes, counted at register and macro clock pins. The tree is built in LVT from a root at the die centre, with the macro clock pins on the register tree rather than on a macro tree of their own, because the tree builder otherwise clocks the macros well before the flops around them. A macro clock pin is 25 fF, as much as 60 register clock pins, so each macro gets a BUFx12f of its own beside its pins, fed from the net above the nearest leaf buffer; hung straight on a leaf, the macros came out as the latest sinks and slowed the flops beside them (runs/route-01.rst). The tree builder's skew bound is 50 ps, and the routed tree measures 263.5 ps of insertion and 20.4 ps of skew at the slow corner in func and capture (route-05). Clock gates (``ICGx1`` behind ``ifq_clock_gate``) sit inside the tree and are balanced with it.
+The core tree reaches about 6,000 registers and the 20 macro clock pins (``wclk`` and ``rclk``). Insertion delay must stay at or below 350 ps and skew at or below 80 ps in func and capture modes, counted at register and macro clock pins. The tree is built in LVT from a root at the die centre, with the macro clock pins on the register tree rather than on a macro tree of their own, because the tree builder otherwise clocks the macros well before the flops around them. A macro clock pin is 25 fF, as much as 60 register clock pins, so each macro gets a BUFx12f of its own beside its pins, fed from the net above the nearest leaf buffer; hung straight on a leaf, the macros came out as the latest sinks and slowed the flops beside them (runs/route-01.rst). The tree builder's skew bound is 50 ps, and the routed tree measures 289.2 ps of insertion and 34.1 ps of skew at the slow corner in func and capture (route-07), on the flow's own extraction. Version 1.0 measured 263.5 and 20.4 ps (route-05). The tree differs between the two layouts only as placement and repair differ, and both stay well inside the limits. Clock gates (``ICGx1`` behind ``ifq_clock_gate``) sit inside the tree and are balanced with it.
 
 Power and IR drop
 -----------------
 
 Bumps lie on a 50 um grid over the block, VDD and VSS alternating like a checkerboard, with the first bump (VDD) 25 um in from the lower left corner of the die. Over the 179.55 x 121.23 um die that gives four bumps of each rail, each rail having a bump every 70.7 um on the diagonals. Each bump lands on a 20 um pad, which touches every M9 strap of its rail that passes under it, so sign-off feeds each rail at points 2 um apart along those straps (signoff/ifq_bumps.toml, written from the final DEF by scripts/bump_sources.py). The static drop limit is 3% of 0.7 V at 1.25 times the workload's power, which is the same as 2.4% (16.8 mV) at the workload's own power.
 
-The workload draws 66.0 mW at the typical corner. The ten register files take 44.7 mW of it, because the kit's views charge each about 4.3 mW of internal power at 800 MHz (1.345 pJ on each clock edge), well above the specification's 1.5 mW a queue bank and 0.8 mW a record macro. Each macro thus sinks about 6.4 mA through the M4 supply bars that cross its width, eleven of each rail on a 32x46 macro, and that current is what the grid is designed around. The drop is judged at the views' power alone, which is above the specification's figure for every macro, so a pass there is a pass with margin.
+The workload draws 66.3 mW at the typical corner (route-07). The ten register files take 44.7 mW of it, because the kit's views charge each about 4.3 mW of internal power at 800 MHz (1.345 pJ on each clock edge), well above the specification's 1.5 mW a queue bank and 0.8 mW a record macro. Each macro thus sinks about 6.4 mA through the M4 supply bars that cross its width, eleven of each rail on a 32x46 macro, and that current is what the grid is designed around. The drop is judged at the views' power alone, which is above the specification's figure for every macro, so a pass there is a pass with margin.
 
 .. list-table::
    :header-rows: 1
@@ -318,14 +351,14 @@ The workload draws 66.0 mW at the typical corner. The ten register files take 44
      - 1.6 um every 6 um
      - mesh under the bumps, power only
 
-Signals need M5 to M7 over the logic, so the core grid keeps to about 10% of those layers' tracks there. Over the macros the signal tracks matter less, since the macros' pins are on their edges, and a macro grid of its own (halo 1 um) takes M5, M6 and M7 at four to five times the core's density. With only the core grid, a 6 um wide record macro met one M5 strap of each rail and drew all its current along it, and M5 and M6 together held about two thirds of the drop there (runs/route-04.rst). M8 and M9 straps stay at 1.6 um, below the width at which the deck asks for double cuts, and come every 6 um instead of every 10, so a pad covers three or four straps of its rail. The grid reads 1.73% on VDD and 1.52% on VSS at sign-off (route-04), against 4.41% and 3.72% before.
+Signals need M5 to M7 over the logic, so the core grid keeps to about 10% of those layers' tracks there. Over the macros the signal tracks matter less, since the macros' pins are on their edges, and a macro grid of its own (halo 1 um) takes M5, M6 and M7 at four to five times the core's density. With only the core grid, a 6 um wide record macro met one M5 strap of each rail and drew all its current along it, and M5 and M6 together held about two thirds of the drop there (runs/route-04.rst). M8 and M9 straps stay at 1.6 um, below the width at which the deck asks for double cuts, and come every 6 um instead of every 10, so a pad covers three or four straps of its rail. The grid reads 1.73% on VDD and 1.52% on VSS at sign-off (route-04), against 4.41% and 3.72% before, and 1.73% and 1.51% with the spare cells in (route-07).
 
 Timing
 ------
 
 The block is one level, so its flat timing is its own timing and no separate flat analysis is needed. The port budgets, crossings and mode settings are derived in Rosasite-IFQ timing budgets.
 
-Synthesis reads the LVT, RVT and SLVT libraries together and maps each path to the cells that meet the clock with the least leakage, and the flow's repair does the same. The clock tree is LVT and the scan flops mostly RVT. The routed block ends up 72% RVT, 22% LVT and 6.1% SLVT (route-05), well inside the 35% SLVT limit. We leave that mix as built. At the typical corner an LVT cell leaks about ten times as much as its RVT twin and an SLVT cell about a hundred times (INVx2), the chip carries twelve copies of the block, and timing is met without moving more cells to the faster flavours.
+Synthesis reads the LVT, RVT and SLVT libraries together and maps each path to the cells that meet the clock with the least leakage, and the flow's repair does the same. The clock tree is LVT and the scan flops mostly RVT. The routed block ends up 70% RVT, 22% LVT and 8.3% SLVT (route-07), well inside the 35% SLVT limit. The SLVT share moves by a few points between layouts that differ only by noise (6.1% in route-05). We leave that mix as built. At the typical corner an LVT cell leaks about ten times as much as its RVT twin and an SLVT cell about a hundred times (INVx2), the chip carries twelve copies of the block, and timing is met without moving more cells to the faster flavours.
 
 RTL freeze
 ----------

@@ -1,15 +1,89 @@
 Rosasite-IFQ release notes
 ==========================
 
+Version 1.1
+-----------
+
+Version 1.1 is commit 1dbd4bc. It keeps the frozen RTL of 1.0 and changes the layout, the flow constraints and the hand-off. Later commits add only the records of its runs and documents. Version 1.0 is still built by a checkout of its own commit.
+
+What changed, and why:
+
+* The layout carries 616 spare cells in 44 clusters, with 88 tie cells, so that a logic fix after the base layers are taped out can be made in metal alone (Rosasite-IFQ plan, Spare cells). The floorplan check counts them against the planned mix and checks their ties, and doc/spare_cells.csv lists each with its place (Rosasite-IFQ integration notes, Spare cells).
+* Once the tree is built, the flow constraints give ``rst_n`` the hold side of its shift-mode budget, so that hold repair sees the removal check at the reset synchronizer. With the spares in, that check had missed by 1.6 ps, because repair had never seen it (runs/route-06.rst).
+* The hand-off SPEF and SDC are written in OpenROAD. The SPEF is extracted as sign-off extracts it, and each mode's SDC is resolved on it, so that the views read sign-off's slack in OpenSTA. On 1.0 the views read func setup 6.4 ps below sign-off, because the SPEF was the flow's own extraction, with about 15% more capacitance a net, and the port budgets' reference register was picked by another timer (runs/handoff-02.rst).
+* The mutant row in ``signoff/pending`` now starts with ``tool:``. The command's proofs are stopped at 20 s of CPU however high the patience is set (runs/mutants-01.rst).
+* The 13 ps of setup slack that 1.0 lost against route-03 were traced to placement and repair noise, not to the macro grid (runs/grid-01.rst), so the power grid is unchanged.
+
+Status
+~~~~~~
+
+Version 1.1 is not signed off. ``make signoff`` on a clean checkout of the release commit (route-07) gave SIGNOFF OPEN with 30 of the command's checks passed and the mutant bar open, and every project script passed. The release run of the command on the same build (release-02) gave SIGNOFF FAIL on the mutant bar alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - route-07
+     - route-05 (1.0)
+   * - setup slack, slow corner, func, capture and bist
+     - 0
+     - +32.6 ps
+     - +23.6 ps
+   * - hold slack, fast corner, all modes
+     - 0
+     - +12.7 ps
+     - +14.2 ps
+   * - clock insertion and skew, func and capture, slow corner
+     - 350 and 80 ps
+     - 289.2 and 34.1 ps
+     - 263.5 and 20.4 ps
+   * - static drop, VDD and VSS
+     - 2.4%
+     - 1.73% and 1.51%
+     - 1.73% and 1.52%
+   * - SLVT share
+     - 35%
+     - 8.3% of 62,074 cells
+     - 6.1% of 60,747 cells
+   * - spare cells and their ties
+     - about 1% of the cells
+     - 616 and 88
+     - none
+   * - mutants, all and control
+     - 26 of 30 and 14 of 20
+     - 25 of 30 (open) and 18 of 20
+     - 25 of 30 (open) and 18 of 20
+   * - power at the workload
+     -
+     - 66.3 mW
+     - 66.0 mW
+
+Open items
+~~~~~~~~~~
+
+* ``ifq:mutants``: 25 of 30 drawn mutants caught, against a bar of 26. The row's reason starts with ``tool:``, because at any patience the command stops each survivor's proof at 20 s of CPU and its set-aside analysis at 26 s, before either decides. Survivors 23 (scan_en off the clock gates' test enable) and 33 (extra reads of bank 2 that no output uses) fall in the two classes that the command sets aside once its analysis finishes. Survivors 24, 25 and 27 are argued, not proved, to change no port in any sequence the interface allows. Three attempts stand: targeted stimuli and three more seeds on every run, the bench's check of every output in every cycle, and the proofs at patience 30.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of 1.0 below still hold, except that OpenROAD now reads sign-off's slack from the views in func, capture and bist, and sign-off's setup in shift. In addition:
+
+* The spare flops are not scanned, so a fix that uses one adds untested state, and an ECO that uses a spare flop must connect its clock to the tree and check skew again.
+* The spares are RVT, so a fix on a path with little slack may need a stronger spare or a buffer.
+* The setup margin moves by up to 20 ps between layouts that differ only by noise (runs/grid-01.rst), so 32.6 ps is not a figure that a later layout can count on.
+* The layout tool's own timer and extraction read the block about 6 ps worse than sign-off. The flow's own checks (clock insertion and skew) still use the flow's extraction.
+* Shift hold read from the hand-off SDC needs the kit's ICG model with the condition of its clock arc removed, and even then reads 18.6 and 13.0 ps against sign-off's 19.7 and 12.7 ps, because the shift SDC's reference register was resolved with the kit's model (runs/handoff-02.rst).
+
 Version 1.0
 -----------
 
-Version 1.0 is commit 994b385 (tag ``v1.0``). Every build input of the release is in that commit. Later commits add only the records of its runs and documents.
+Version 1.0 is commit 994b385. Every build input of the release is in that commit, and the commits up to 63f7618 add only the records of its runs and documents.
 
 The release holds the RTL of the frozen design (Rosasite-IFQ plan, RTL freeze), its testbench and reference model, the constraints of the four modes, the synthesis, scan, floorplan, power grid, placement, clock tree and routing scripts, the sign-off configuration, and the scripts that build the hand-off views. ``make signoff`` on a clean checkout of the release commit is run route-05 (runs/route-05.rst), and ``make handoff`` on the same build gives the views of run handoff-01 (runs/handoff-01.rst). The views are not committed, since each is rebuilt from the sources.
 
 Status
-------
+~~~~~~
 
 Version 1.0 is not signed off. route-05 gave SIGNOFF OPEN with 28 of the command's checks passed and one open, and every project script passed. The release run of the command (``signoff run signoff/ifq.toml --release``), which allows nothing open, gave SIGNOFF FAIL on the mutant bar alone, with 29 checks passed (runs/release-01.rst).
 
@@ -53,14 +127,14 @@ Version 1.0 is not signed off. route-05 gave SIGNOFF OPEN with 28 of the command
 Changes since the first full pass (route-03): the power grid has a macro grid over the register files and denser M8 and M9 straps, which took the static drop from 4.41% to 1.73%; the hand-off views are complete and read back; the chain description is traced from the final DEF; the test procedure and BIST description are in the integration notes.
 
 Open items
-----------
+~~~~~~~~~~
 
 These rows stand in ``signoff/pending``, each with its figure and cause:
 
 * ``ifq:mutants``: 25 of 30 drawn mutants caught, against a bar of 26. Survivors 23 (scan_en off the clock gates' test enable), 24 (record read-ahead during BIST), 25 (a transfer at the first edge in reset), 27 (the fifth-block check at window parcels 1 and 2) and 33 (extra reads of bank 2 beyond the occupancy) are argued to change no port in any sequence that the interface allows. Transfers at the reset edges, BIST with a full queue, scan_en high with traffic and three more seeds on every run did not show them.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The register files have a typical-only Liberty view. Slack through the macros, the power and the static drop rest on it and are estimates. Timing derates the macros' delays by 10% each way to cover the corners.
 * The drop is computed with each macro at its Liberty power (4.45 to 4.50 mW), above the specification's 1.5 mW a queue bank and 0.8 mW a record macro, and with the bumps of the core's plan. A different bump placement needs a new analysis.
