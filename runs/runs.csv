@@ -19,3 +19,4 @@ grid-01,eleven layouts compared at routing,,,,,,,
 mutants-01,mutant check at patience 30,,,,,,,
 handoff-02,hand-off views traced and read back,,,,,,,
 route-07,sign-off (open),32.6,0.0,12.7,150,0,7987.2,62074
+release-02,release run (failed on mutants),32.6,0.0,12.7,150,0,7987.2,62074
