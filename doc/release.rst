@@ -17,7 +17,7 @@ What changed, and why:
 Status
 ~~~~~~
 
-Version 1.1 is not signed off. ``make signoff`` on a clean checkout of the release commit (route-07) gave SIGNOFF OPEN with 30 of the command's checks passed and the mutant bar open, and every project script passed. The release run of the command on the same build (release-02) gave SIGNOFF FAIL on the mutant bar alone.
+Version 1.1 is not signed off. ``make signoff`` on a clean checkout of the release commit (route-07) gave SIGNOFF OPEN with 29 of the command's checks passed and the mutant bar open, the record check having only written its figures, and every project script passed. The release run of the command on the same build (release-02) gave SIGNOFF FAIL on the mutant bar alone, with 30 checks passed, the record check among them.
 
 .. list-table::
    :header-rows: 1
