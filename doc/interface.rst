@@ -368,7 +368,7 @@ The ring is one segment of a daisy chain of shift registers on ``ring_clk``. In 
    * - [141:110]
      - ``window_stalls``
      - 0
-     - status: cycles with ``fetch_ready`` low after the core has loaded its configuration
+     - status: window stalls, counted as given below
    * - [142]
      - ``credit_overflow``
      - 0
@@ -386,7 +386,7 @@ The ring is one segment of a daisy chain of shift registers on ``ring_clk``. In 
      - 0
      - status, sticky: a transfer was accepted with no live parcel in either block
 
-Status counters count in the core and wrap at 2^32. Writes to status bits are ignored. When the pack-width limit ends a group, the fusion rule above still holds: an instruction that could start a pair in the last allowed lane waits for its partner, or takes it into that lane.
+Status counters count in the core and wrap at 2^32. ``window_stalls`` counts a cycle when the core has loaded its configuration, ``fetch_ready`` is low, and the BIST engine was not busy in the cycle before. ``fetch_ready`` follows the engine's busy bit one cycle late, so exactly the 644 stall cycles of each BIST run are left out, and every other stall counts, including one in the first cycle of a run. For example, a run started with the core idle and ``fetch_ready`` high leaves the counter where it was. This rule applies from version 1.2. In version 1.1 the counter also counts the stall cycles of BIST runs. Writes to status bits are ignored. When the pack-width limit ends a group, the fusion rule above still holds: an instruction that could start a pair in the last allowed lane waits for its partner, or takes it into that lane.
 
 Test access port
 ----------------
@@ -402,7 +402,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction r
      - length
    * - ``0001``
      - IDCODE (selected by a reset of the TAP)
-     - device identification, ``0x11F90001``
+     - device identification, ``0x21F90001``
      - 32
    * - ``1000``
      - BIST_CTRL
@@ -421,7 +421,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction r
      - one bit, captures 0
      - 1
 
-The IDCODE is version 1, part number ``0x1F90``, and a manufacturer field of zero, which chip integration replaces. BIST_CTRL and SCAN_CFG capture their current values. A BIST run starts when an Update-DR of BIST_CTRL turns the run bit from 0 to 1; the run bit must be cleared before the next run. Macros 0 to 7 are the queue banks that hold entries e with e mod 8 equal to the number, and macros 8 and 9 hold the records of even and odd tags. BIST_STATUS captures done and busy through synchronizers, and the fail bits only once done is seen, so a capture shows either a finished result or none.
+The IDCODE is version 2 from version 1.2 of the block (version 1, ``0x11F90001``, in version 1.1), part number ``0x1F90``, and a manufacturer field of zero, which chip integration replaces. BIST_CTRL and SCAN_CFG capture their current values. A BIST run starts when an Update-DR of BIST_CTRL turns the run bit from 0 to 1; the run bit must be cleared before the next run. Macros 0 to 7 are the queue banks that hold entries e with e mod 8 equal to the number, and macros 8 and 9 hold the records of even and odd tags. BIST_STATUS captures done and busy through synchronizers, and the fail bits only once done is seen, so a capture shows either a finished result or none.
 
 A BIST run applies March C- to every selected macro, at the core clock, with all-zero and all-one data: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). A macro fails when any read differs from the value last written. The engine walks all 64 rows whatever the selection, one read or one write a cycle, so the six elements take 10 x 64 = 640 cycles, and four more cycles are spent checking the last reads. ``fetch_ready`` is low while a run is busy, which with the core idle makes exactly 644 consecutive cycles of ``clk`` per run. The queue's contents are lost, so a run is made only with the core idle, and a redirect or core reset follows it before traffic. The core is idle when no transfer is offered and every entry and record of the accepted transfers has been presented.
 
