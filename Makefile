@@ -146,6 +146,87 @@ $(SPARE_LIST): $(RESULTS)/6_final.def scripts/spare_list.py
 	mkdir -p $(@D)
 	python3 scripts/spare_list.py $< $@
 
+# Metal-only ECO of version 1.2
+# The patches in eco/ change a copy of the RTL, model and bench, and the
+# copy's synthesis gives the netlist that the ECO is proved against. The
+# ECO script edits a copy of the base layout's final database on its spare
+# cells, routes the touched nets again, and writes the fill stage of the
+# flow variant eco, which the flow's final report and GDS steps then take.
+ECO_BUILD = $(BUILD)/eco
+ECO_SOURCES = $(ECO_BUILD)/src
+ECO_PATCHES = eco/rtl.patch eco/bench.patch
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/ifq.v
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/ifq/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/ifq/eco
+ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco
+ECO_SPARE_USE = $(ECO_RESULTS)/spare_use.csv
+ECO_SPARE_LIST = $(ECO_BUILD)/spares/spare_cells.csv
+
+.PHONY: eco-sources eco-synth eco eco-spare-list
+eco-sources: $(ECO_SOURCES)/design.json
+eco-synth: $(ECO_NETLIST)
+eco: $(ECO_RESULTS)/6_final.gds
+eco-spare-list: $(ECO_SPARE_LIST)
+
+$(ECO_SOURCES)/design.json: design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.sv model/*.v) scripts/eco_design.py
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb model $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_SOURCES) > $@
+
+$(ECO_RTL_FILES): $(ECO_SOURCES)/design.json
+	@true
+
+$(ECO_NETLIST): $(ECO_SOURCES)/design.json $(FLOW_SDC_FILES) tools/synth.tcl
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTHESIS) $(ECO_SYNTH_DIR) $(FLOW_SDC) $(THREADS) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(ECO_SYNTH_DIR)/results.txt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(SPARE_LIST) eco/eco.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/ifq/eco $(FLOW_WORK)/objects/asap7/ifq/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	ECO_SPARES=$(abspath $(SPARE_LIST)) ECO_SPARE_USE=$(abspath $(ECO_SPARE_USE)) \
+		$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	grep '^ECO:' $(ECO_LOGS)/6_0_eco.log
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/final_prepare.tcl
+	$(ECO_FLOW) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
+	@true
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-gds
+
+$(ECO_SPARE_LIST): $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_1_fill.odb scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 scripts/spare_list.py $< $@ --use $(ECO_SPARE_USE)
+
+# The ECO's bench on the RTL of 1.1 must fail, in the two TAP runs and only
+# on the IDCODE value and the window_stalls count.
+ECO_BENCH_ON_BASE = $(ECO_BUILD)/bench_on_base
+
+.PHONY: eco-bench-fails
+eco-bench-fails: $(ECO_SOURCES)/design.json
+	rm -rf $(ECO_BENCH_ON_BASE) && mkdir -p $(ECO_BENCH_ON_BASE)/tests
+	cp -r rtl model $(ECO_BENCH_ON_BASE)/
+	cp -r $(ECO_SOURCES)/tb $(ECO_BENCH_ON_BASE)/
+	cp tests/run_bench.sh $(ECO_BENCH_ON_BASE)/tests/
+	! BUILD_DIR=$(abspath $(ECO_BENCH_ON_BASE))/work $(ECO_BENCH_ON_BASE)/tests/run_bench.sh > $(ECO_BENCH_ON_BASE)/runs.log 2>&1
+	cat $(ECO_BENCH_ON_BASE)/runs.log
+	test "$$(grep -E '^[a-z_]+ +FAIL' $(ECO_BENCH_ON_BASE)/runs.log | cut -d' ' -f1 | tr '\n' ' ')" = "reset_tap tap_bist "
+	grep -h '^ERROR' $(ECO_BENCH_ON_BASE)/work/*.log | tee $(ECO_BENCH_ON_BASE)/errors.log
+	grep -q 'IDCODE reads 11f90001' $(ECO_BENCH_ON_BASE)/errors.log
+	grep -q 'window_stalls rose by' $(ECO_BENCH_ON_BASE)/errors.log
+	! grep -v -e 'IDCODE reads 11f90001' -e 'window_stalls' $(ECO_BENCH_ON_BASE)/errors.log
+
 # Gate-level simulation
 # The kit models its cells for RVT only. LVT and SLVT cells differ from them
 # in name alone, so they get renamed copies.
@@ -164,11 +245,14 @@ $(BUILD)/cells/cells_%.v: $(KIT_CELL_MODELS)
 .PHONY: scan-sim xcheck
 SCAN_STAGE ?= 3_place
 SCAN_SIM ?= $(BUILD)/scan_sim
+# The own checks read the base layout unless the ECO's is named here.
+CHECK_RESULTS ?= $(RESULTS)
+CHECK_LOGS ?= $(LOGS)
 SCAN_DESCRIPTION = $(SCAN_SIM)/scan_chains.tsv
 SCAN_TRACE = python3 scripts/scan_chains.py
-SCAN_BENCH = python3 tests/scan/scan_bench.py $(SCAN_DESCRIPTION) $(RESULTS)/$(SCAN_STAGE).v
+SCAN_BENCH = python3 tests/scan/scan_bench.py $(SCAN_DESCRIPTION) $(CHECK_RESULTS)/$(SCAN_STAGE).v
 
-scan-sim: $(RESULTS)/$(SCAN_STAGE).def $(CELL_MODELS)
+scan-sim: $(CHECK_RESULTS)/$(SCAN_STAGE).def $(CELL_MODELS)
 	mkdir -p $(SCAN_SIM)/broken
 	$(SCAN_TRACE) $< $(SCAN_DESCRIPTION)
 	$(SCAN_BENCH) $(SCAN_SIM)/chains --models $(CELL_MODELS) $(MACRO_MODELS)
@@ -187,23 +271,24 @@ scan-sim: $(RESULTS)/$(SCAN_STAGE).def $(CELL_MODELS)
 # (XCHECK_STAGE). The RTL with the reset of the ring's shift register
 # taken out must fail.
 XCHECK_STAGE ?= 3_place
-XCHECK = $(BUILD)/xcheck
+XCHECK ?= $(BUILD)/xcheck
+XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_BENCH = tests/xcheck/ifq_xcheck_tb.v
 XCHECK_BROKEN = $(XCHECK)/broken
 
-xcheck: $(RESULTS)/$(XCHECK_STAGE).def $(CELL_MODELS) $(RTL_FILES) $(XCHECK_BENCH)
+xcheck: $(CHECK_RESULTS)/$(XCHECK_STAGE).def $(CELL_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH)
 	rm -rf $(XCHECK) && mkdir -p $(XCHECK)/rtl $(XCHECK)/netlist $(XCHECK_BROKEN)/rtl
-	printf '%s\n' $(abspath $(KIT_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(XCHECK_BENCH)) > $(XCHECK)/rtl/sources.f
+	printf '%s\n' $(abspath $(KIT_CELL_MODELS) $(MACRO_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH)) > $(XCHECK)/rtl/sources.f
 	$(call simulate_from_x,$(XCHECK)/rtl/sources.f,ifq_xcheck_tb,$(XCHECK)/rtl/sim.log) \
 		|| { tail -25 $(XCHECK)/rtl/sim.log; exit 1; }
 	sed -n '/^traffic/,/^four-state/p' $(XCHECK)/rtl/sim.log
-	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(RESULTS)/$(XCHECK_STAGE).v $(XCHECK_BENCH)) > $(XCHECK)/netlist/sources.f
+	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_RESULTS)/$(XCHECK_STAGE).v $(XCHECK_BENCH)) > $(XCHECK)/netlist/sources.f
 	$(call simulate_from_x,$(XCHECK)/netlist/sources.f,ifq_xcheck_tb,$(XCHECK)/netlist/sim.log) \
 		|| { tail -25 $(XCHECK)/netlist/sim.log; exit 1; }
 	sed -n '/^traffic/,/^four-state/p' $(XCHECK)/netlist/sim.log
-	cp $(RTL_FILES) $(XCHECK_BROKEN)/rtl/
+	cp $(XCHECK_RTL) $(XCHECK_BROKEN)/rtl/
 	patch -s -p1 -d $(XCHECK_BROKEN) < tests/cases/xcheck_ring_chain_no_reset.patch
-	printf '%s\n' $(abspath $(KIT_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(XCHECK_BROKEN)/,$(RTL_FILES)) $(XCHECK_BENCH)) \
+	printf '%s\n' $(abspath $(KIT_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(XCHECK_BROKEN)/rtl/,$(notdir $(XCHECK_RTL))) $(XCHECK_BENCH)) \
 		> $(XCHECK_BROKEN)/sources.f
 	! $(call simulate_from_x,$(XCHECK_BROKEN)/sources.f,ifq_xcheck_tb,$(XCHECK_BROKEN)/sim.log)
 	grep "four-state check" $(XCHECK_BROKEN)/sim.log
@@ -213,7 +298,7 @@ xcheck: $(RESULTS)/$(XCHECK_STAGE).def $(CELL_MODELS) $(RTL_FILES) $(XCHECK_BENC
 # func and capture modes, the SLVT share, and the floorplan targets held
 # to the final DEF. Each check is also run on a bad input in tests/cases,
 # on which it must fail.
-FINAL = $(RESULTS)/6_final
+FINAL = $(CHECK_RESULTS)/6_final
 CHECK_CLOCK = $(LAYOUT_TCL) scripts/check_clock_tree.tcl
 OWN_CHECKS = check-floorplan check-floorplan-fails check-spares-fails check-final check-clock check-clock-fails \
 	check-vt check-vt-fails scan-sim xcheck
@@ -221,13 +306,13 @@ OWN_CHECKS = check-floorplan check-floorplan-fails check-spares-fails check-fina
 .PHONY: check-final check-clock check-clock-fails check-vt check-vt-fails own-checks picture signoff
 
 check-final: $(FINAL).def
-	CHECK_DEF=$(FINAL).def CHECK_STAGE=placed SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
+	CHECK_DEF=$(FINAL).def CHECK_STAGE=placed SETTINGS=flow/config.mk SPARE_USE=$(SPARE_USE) $(CHECK_FLOORPLAN)
 
 check-clock: $(FINAL).def $(FINAL).spef
 	@status=0; \
 	for mode in func capture; do \
 		for corner in slow fast; do \
-			log=$(LOGS)/check_clock_$${mode}_$$corner.log; \
+			log=$(CHECK_LOGS)/check_clock_$${mode}_$$corner.log; \
 			CLOCK_DEF=$(FINAL).def CLOCK_SPEF=$(FINAL).spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 				$(CHECK_CLOCK) > $$log 2>&1 || status=1; \
 			grep -E '^(pass|FAIL|note) ' $$log || { tail -5 $$log; status=1; }; \
@@ -238,8 +323,8 @@ check-clock: $(FINAL).def $(FINAL).spef
 # Bank 0 clocked six buffers late must fail the skew limit.
 check-clock-fails: $(FINAL).def $(FINAL).spef
 	! CLOCK_EDIT=tests/cases/clock_late_bank.tcl CLOCK_DEF=$(FINAL).def CLOCK_SPEF=$(FINAL).spef \
-		CLOCK_MODE=func CLOCK_CORNER=slow $(CHECK_CLOCK) > $(LOGS)/check_clock_late_bank.log 2>&1
-	grep '^FAIL  skew_func_slow' $(LOGS)/check_clock_late_bank.log
+		CLOCK_MODE=func CLOCK_CORNER=slow $(CHECK_CLOCK) > $(CHECK_LOGS)/check_clock_late_bank.log 2>&1
+	grep '^FAIL  skew_func_slow' $(CHECK_LOGS)/check_clock_late_bank.log
 
 check-vt: $(FINAL).def
 	python3 scripts/check_vt_share.py $<
@@ -297,14 +382,33 @@ doc/layout.png: $(FINAL).def scripts/layout_picture.py
 	klayout -zz -rd layout_def=$< -rd png=$(abspath $@) -rd lef_dir=$(PLATFORM_DIR)/lef -r scripts/layout_picture.py
 
 # Sign-off
-# Every level is built from the RTL to GDS, and the drop analysis gets the
-# bumps over the final die. Then the sign-off command runs every check in
-# every mode, and each own check runs on the final netlist and layout. An own
+# Every level is built from the RTL to GDS, the base layout of 1.1 and the
+# ECO's layout of 1.2 on it, and the drop analysis gets the bumps over the
+# final die. Then the sign-off command runs every check in every mode on
+# each, and the own checks run on each final netlist and layout. An own
 # check whose target name leads a line of signoff/pending counts as open,
 # as the command counts its own pending items. Any other failure fails.
-SIGNOFF_LOG = $(BUILD)/signoff.log
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS = ifq ifq_eco
+
+# The ECO's layout gets the chain, four-state, clock tree and SLVT checks,
+# and the floorplan check with its spares told apart by the ECO's list.
+ECO_CHECKS = check-final check-spares-eco-fails check-clock check-vt scan-sim xcheck
+ECO_CHECK_SETTINGS = CHECK_RESULTS=$(ECO_RESULTS) CHECK_LOGS=$(ECO_LOGS) SPARE_USE=$(ECO_SPARE_USE) \
+	SCAN_SIM=$(ECO_BUILD)/scan_sim XCHECK=$(ECO_BUILD)/xcheck XCHECK_RTL="$(ECO_RTL_FILES)"
+
+# The ECO's spare list with the window-stall gate swapped for the NAND2
+# beside it must fail: a taken spare still tied, and a free one connected.
+.PHONY: check-spares-eco-fails
+check-spares-eco-fails: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_1_fill.odb
+	mkdir -p $(ECO_BUILD)/spares
+	sed -f tests/cases/spare_use_swapped.sed $(ECO_SPARE_USE) > $(ECO_BUILD)/spares/use_swapped.csv
+	! CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_STAGE=placed SETTINGS=flow/config.mk \
+		SPARE_USE=$(ECO_BUILD)/spares/use_swapped.csv $(CHECK_FLOORPLAN) > $(ECO_BUILD)/spares/use_swapped.log 2>&1
+	grep '^FAIL  spare_ties' $(ECO_BUILD)/spares/use_swapped.log
+	grep '^ *taken spare_[0-9]*_nand2_0 is still tied' $(ECO_BUILD)/spares/use_swapped.log
+	grep '^ *free spare_[0-9]*_ao22_0/Y drives a load' $(ECO_BUILD)/spares/use_swapped.log
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
@@ -312,14 +416,22 @@ $(error sign-off reads the layout from build/, so make signoff needs BUILD=build
 endif
 endif
 
-signoff: $(FINAL).gds $(FINAL).def $(FINAL).spef signoff/ifq_bumps.toml $(SPARE_LIST)
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef signoff/ifq_bumps.toml $(SPARE_LIST) \
+		$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_NETLIST) $(ECO_SPARE_LIST)
 	@failed=0; \
-	echo "== sign-off"; \
-	signoff run signoff/ifq.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 || failed=1; \
-	grep -E '^(FAIL|OPEN|SIGNOFF)' $(SIGNOFF_LOG) || { tail -20 $(SIGNOFF_LOG); failed=1; }; \
-	for check in $(OWN_CHECKS); do \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "== sign-off of $$config"; \
+		log=$(BUILD)/signoff_$$config.log; \
+		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $$log 2>&1 || failed=1; \
+		grep -E '^(FAIL|OPEN|SIGNOFF)' $$log || { tail -20 $$log; failed=1; }; \
+	done; \
+	for check in $(OWN_CHECKS) $(addprefix eco:,$(ECO_CHECKS)); do \
 		echo "== $$check"; \
-		if $(MAKE) --no-print-directory $$check SCAN_STAGE=6_final XCHECK_STAGE=6_final; then \
+		case $$check in \
+			eco:*) settings='$(ECO_CHECK_SETTINGS)';; \
+			*) settings=;; \
+		esac; \
+		if eval $(MAKE) --no-print-directory $${check#eco:} SCAN_STAGE=6_final XCHECK_STAGE=6_final $$settings; then \
 			echo "passed: $$check"; \
 		elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
 			echo "open: $$check"; \

@@ -264,19 +264,31 @@ verdict scan_flops [expr {$scan > 0 && ![llength $plain]}] \
 
 # Spare cells
 # Once placed, every cluster holds the planned mix and its two tie cells.
-# Each spare input is on a tie net of its own cluster, each output is open,
-# and no other cell shares those nets, so spare flops are on no clock or
-# chain. A cluster stays within a few microns of its first cell.
+# A free spare has each input on a tie net of its own cluster and each
+# output open, and no other cell shares those nets, so spare flops are on no
+# clock or chain. A spare that an ECO took (SPARE_USE, the ECO's list) drives
+# a load and has at least one input off the ties, and the tie nets may then
+# also hold pins that the ECO tied. A cluster stays within a few microns of
+# its first cell.
 if {$::env(CHECK_STAGE) eq "placed"} {
     set mix {
         NAND2x1 2 NOR2x1 2 INVx2 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 XOR2x1 1 AO22x1 1 BUFx4 1
         DFFHQNx1 1 DFFASRHQNx1 1 TIELOx1 1 TIEHIx1 1
     }
     set mix [lsort -stride 2 $mix]
+    set taken {}
+    if {[info exists ::env(SPARE_USE)] && $::env(SPARE_USE) ne ""} {
+        set channel [open $::env(SPARE_USE)]
+        foreach line [lrange [split [string trim [read $channel]] "\n"] 1 end] {
+            lappend taken [lindex [split $line ","] 0]
+        }
+        close $channel
+    }
     array set cluster_masters {}
     array set cluster_origin {}
     set spare_faults {}
     set spares 0
+    set used 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![regexp "^$setting(SPARE_PREFIX)(\\d+)_" $name -> cluster]} {
@@ -284,7 +296,8 @@ if {$::env(CHECK_STAGE) eq "placed"} {
         }
         set master [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""]
         dict incr cluster_masters($cluster) $master
-        if {![string match TIE* $master]} {
+        set is_tie [string match TIE* $master]
+        if {!$is_tie} {
             incr spares
         }
         set box [$inst getBBox]
@@ -295,6 +308,10 @@ if {$::env(CHECK_STAGE) eq "placed"} {
         if {abs([$box xMin] - $x0) > 10 * $dbu || abs([$box yMin] - $y0) > 10 * $dbu} {
             lappend spare_faults "$name stands apart from its cluster"
         }
+        set ties [list $setting(SPARE_PREFIX)${cluster}_low $setting(SPARE_PREFIX)${cluster}_high]
+        set in_use [expr {[lsearch -exact $taken $name] >= 0}]
+        set loads 0
+        set untied 0
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} {
                 continue
@@ -302,11 +319,14 @@ if {$::env(CHECK_STAGE) eq "placed"} {
             set net [$iterm getNet]
             set pin [[$iterm getMTerm] getName]
             if {[$iterm isOutputSignal]} {
-                if {[string match TIE* $master]} {
+                if {$is_tie} {
                     continue
                 }
                 if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-                    lappend spare_faults "$name/$pin drives a load"
+                    incr loads
+                    if {!$in_use} {
+                        lappend spare_faults "free $name/$pin drives a load"
+                    }
                 }
                 continue
             }
@@ -314,14 +334,40 @@ if {$::env(CHECK_STAGE) eq "placed"} {
                 lappend spare_faults "$name/$pin is open"
                 continue
             }
+            if {[$net getName] ni $ties} {
+                incr untied
+                if {!$in_use} {
+                    lappend spare_faults "free $name/$pin is on [$net getName]"
+                }
+                continue
+            }
             foreach other [$net getITerms] {
                 set owner [[$other getInst] getName]
-                if {![string match "$setting(SPARE_PREFIX)${cluster}_*" $owner]} {
+                if {[$other isOutputSignal]} {
+                    if {![string match TIE* [[[$other getInst] getMaster] getName]]} {
+                        lappend spare_faults "$name/$pin is driven by $owner"
+                    }
+                } elseif {![string match "$setting(SPARE_PREFIX)${cluster}_*" $owner]
+                          && (![llength $taken] || [string match "$setting(SPARE_PREFIX)*" $owner])} {
                     lappend spare_faults "$name/$pin shares a net with $owner"
-                } elseif {[$other isOutputSignal] && ![string match TIE* [[[$other getInst] getMaster] getName]]} {
-                    lappend spare_faults "$name/$pin is driven by $owner"
                 }
             }
+        }
+        if {$in_use} {
+            if {!$loads} {
+                lappend spare_faults "taken $name drives nothing"
+            }
+            if {!$untied} {
+                lappend spare_faults "taken $name is still tied"
+            }
+            if {$loads && $untied} {
+                incr used
+            }
+        }
+    }
+    foreach name $taken {
+        if {[$block findInst $name] eq "NULL"} {
+            lappend spare_faults "taken $name is not in the layout"
         }
     }
     set wrong_mix {}
@@ -334,7 +380,10 @@ if {$::env(CHECK_STAGE) eq "placed"} {
     verdict spare_cells [expr {$clusters == $setting(SPARE_CLUSTERS) && ![llength $wrong_mix]}] \
         "$spares spare cells in $clusters clusters, $setting(SPARE_CLUSTERS) planned, [llength $wrong_mix] clusters off the planned mix [lrange $wrong_mix 0 4]"
     verdict spare_ties [expr {$spares > 0 && ![llength $spare_faults]}] \
-        "[llength $spare_faults] faults in tied inputs, open outputs and cluster spread [lrange $spare_faults 0 3]"
+        "$used of [llength $taken] taken spares in use, [expr {$spares - $used}] free, [llength $spare_faults] faults in ties, loads and cluster spread"
+    foreach fault $spare_faults {
+        puts "      $fault"
+    }
 }
 
 # Scan chains

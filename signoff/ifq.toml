@@ -120,7 +120,5 @@ to_ns = "steady_end_ns"
 patch = "tests/faults/ram_stuck_bit.patch"
 fails = "bench"
 
-# Spare cell list for metal-only fixes, as handed over
-[[rebuilt]]
-committed = "doc/spare_cells.csv"
-built = "build/spares/spare_cells.csv"
+# The spare list handed over is the ECO's, with the spares it took, and
+# signoff/ifq_eco.toml compares it with the list rebuilt from that layout.
