@@ -341,21 +341,22 @@ own-checks: $(OWN_CHECKS)
 # corner, each corner in a session of its own so that the fast model keeps
 # the fast clock-to-output, then the SDC of each mode at each corner resolved
 # on the final layout, the GDS, and the chain description and spare list
-# traced from the final DEF.
+# traced from the final DEF. The final layout of 1.2 is the ECO's.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_FINAL = $(ECO_RESULTS)/6_final
 HANDOFF_MODES = func shift capture bist
 # The parasitics and the SDC come from OpenROAD, as at sign-off. The layout
 # tool's extraction and timer read setup 6 ps short of it (runs/handoff-02.rst).
 HANDOFF_TCL = openroad -no_splash -no_init -threads $(THREADS) -exit
 
 .PHONY: handoff
-handoff: $(FINAL).gds $(FINAL).def
+handoff: $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).def
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
-	FINAL_DEF=$(FINAL).def HANDOFF_SPEF=$(HANDOFF)/ifq.spef \
+	FINAL_DEF=$(HANDOFF_FINAL).def HANDOFF_SPEF=$(HANDOFF)/ifq.spef \
 		$(HANDOFF_TCL) flow/handoff_spef.tcl > $(HANDOFF)/spef.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/spef.log; exit 1; }
 	for corner in SS FF; do \
-		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner FINAL_ODB=$(FINAL).odb FINAL_SPEF=$(HANDOFF)/ifq.spef \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner FINAL_ODB=$(HANDOFF_FINAL).odb FINAL_SPEF=$(HANDOFF)/ifq.spef \
 			$(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
 	done
@@ -365,20 +366,20 @@ handoff: $(FINAL).gds $(FINAL).def
 		for corner in SS FF; do \
 			name=$${mode}_$$([ $$corner = SS ] && echo slow || echo fast); \
 			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/constraints/ifq_$$name.sdc \
-				FINAL_DEF=$(FINAL).def HANDOFF_SPEF=$(HANDOFF)/ifq.spef \
+				FINAL_DEF=$(HANDOFF_FINAL).def HANDOFF_SPEF=$(HANDOFF)/ifq.spef \
 				$(HANDOFF_TCL) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$name.log 2>&1 \
 				|| { tail -20 $(HANDOFF)/sdc_$$name.log; exit 1; }; \
 		done; \
 	done
-	cp $(FINAL).gds $(HANDOFF)/ifq.gds
-	python3 scripts/scan_chains.py $(FINAL).def $(HANDOFF)/scan_chains.tsv
-	python3 scripts/spare_list.py $(FINAL).def $(HANDOFF)/spare_cells.csv
+	cp $(HANDOFF_FINAL).gds $(HANDOFF)/ifq.gds
+	python3 scripts/scan_chains.py $(HANDOFF_FINAL).def $(HANDOFF)/scan_chains.tsv
+	python3 scripts/spare_list.py $(HANDOFF_FINAL).def $(HANDOFF)/spare_cells.csv --use $(ECO_SPARE_USE)
 	ls $(HANDOFF) $(HANDOFF)/constraints
 
 # Layout picture of the README
 picture: doc/layout.png
 
-doc/layout.png: $(FINAL).def scripts/layout_picture.py
+doc/layout.png: $(HANDOFF_FINAL).def scripts/layout_picture.py
 	klayout -zz -rd layout_def=$< -rd png=$(abspath $@) -rd lef_dir=$(PLATFORM_DIR)/lef -r scripts/layout_picture.py
 
 # Sign-off
