@@ -29,4 +29,25 @@ read_spef $::env(HANDOFF_SPEF)
 # else to be read.
 set ::clock_tree_built 1
 read_sdc constraints/ifq_$::env(HANDOFF_MODE).sdc
+
+# Shift enable at the scan flops
+# The kit's ICG model puts a when condition on the falling CLK to GCLK arc and
+# none on the rising one. OpenSTA drops the rising arc once that condition is
+# true, so with SE or ENA held at 1 a plain reading leaves every gated register
+# untimed. The shift file therefore holds SE at the scan flops instead of at
+# scan_en, and leaves the gates' test enable unknown, which OpenSTA times as an
+# open gate. The port budgets are then counted again with the gated registers
+# clocked, so that they count from the register sign-off picks.
+if {$::env(HANDOFF_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+    source constraints/ports.tcl
+
+    # scan_en holds the gates' test enable high for the whole shift, so the
+    # SCAN_CFG bound into it does not apply.
+    set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+    set_false_path -to [get_pins -of_objects $clock_gates -filter "name == SE"]
+}
+
 write_sdc -no_timestamp $::env(HANDOFF_SDC)
