@@ -65,3 +65,7 @@ SIMULATION = poppy sim
 define simulate_from_x
 	poppy sim -nospecify --threads $(THREADS) -f $(1) --top $(2) > $(3) 2>&1
 endef
+
+# Equivalence proofs of the surviving mutants, each mutant's copy against the
+# RTL under a time limit of its own: tools/mutant_proofs.sh BUILD_DIR [NUMBER...]
+MUTANT_PROOFS = bash tools/mutant_proofs.sh
