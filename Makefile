@@ -227,6 +227,15 @@ eco-bench-fails: $(ECO_SOURCES)/design.json
 	grep -q 'window_stalls rose by' $(ECO_BENCH_ON_BASE)/errors.log
 	! grep -v -e 'IDCODE reads 11f90001' -e 'window_stalls' $(ECO_BENCH_ON_BASE)/errors.log
 
+# Proofs that stand in for the sign-off command's mutant proofs, which stop at
+# 20 s of CPU: each survivor's change, a patch in tests/cases, applied to a
+# copy of its module and compared with the RTL (about 45 minutes, outside CI).
+# The verdicts are recorded in runs/ and do not change the bar's figure.
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(MUTANT_PROOFS) $(BUILD)/mutant_proofs
+	column -t -s "$$(printf '\t')" $(BUILD)/mutant_proofs/summary.tsv | cut -c1-100
+
 # Gate-level simulation
 # The kit models its cells for RVT only. LVT and SLVT cells differ from them
 # in name alone, so they get renamed copies.
