@@ -19,3 +19,23 @@ ifq,setup_slack_ns,0.03262
 ifq,synth_cells,52383
 ifq,timed_endpoints,54299
 ifq,wire_length_um,554726
+ifq_eco,bench_fetch_to_decode_cycles,7
+ifq_eco,bench_ipc_branchy,7.962
+ifq_eco,bench_ipc_credits32,8.08
+ifq_eco,bench_ipc_loop,8
+ifq_eco,bench_ipc_straight,8.092
+ifq_eco,bench_steady_end_ns,1632
+ifq_eco,bench_steady_start_ns,102
+ifq_eco,cell_area_um2,7987.2
+ifq_eco,core_area_um2,20486.1
+ifq_eco,die_area_um2,21766.8
+ifq_eco,excepted_endpoints,1562
+ifq_eco,exceptions,21
+ifq_eco,hold_slack_ns,0.011794
+ifq_eco,max_delays_ns,11.25
+ifq_eco,period_ns,1.25
+ifq_eco,power_mw,66.2935
+ifq_eco,setup_slack_ns,0.032642
+ifq_eco,synth_cells,52227
+ifq_eco,timed_endpoints,54303
+ifq_eco,wire_length_um,554862
