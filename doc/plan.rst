@@ -315,7 +315,7 @@ The mix follows the fixes that this logic is most likely to need: a missed term 
 
 A cluster holds 14 spares and its two tie cells. The 44 clusters give 616 spares, about 1% of the 62,074 placed cells, and take 89 um2 with their ties, 1.1% of the cell area and 0.4 points of the core's utilization (49.6% after routing in route-07). Every input is tied low through the cluster's TIELO cell, except the flop's asynchronous set and reset, which are tied high through its TIEHI cell so that they stay inactive. The flops' clock pins are tied low as well, so they are on no clock tree and in no scan chain, and they hold no state that a test would have to control.
 
-The clusters stand on a grid of 7 x 5 tiles over the core, each tile 25.0 x 23.4 um. Every tile that holds logic gets one cluster, which puts a spare of each kind within about 20 um of nearly every cell. The other nine clusters go to the tiles with the most cells, in proportion to their count. In the final layout eight of them fell in the two northern tile rows, over the input stage and the window, and one in the southern row over the dequeue logic and output registers. The tiles of the bank row, where the pack network and merge sit between the macros, hold fewer cells because the macros take much of their area, and got one cluster each. A tile with two clusters places them side by side. A cluster that would fall on a macro or its halo moves to the nearer edge of the keep-out. The clusters are added after global placement by ``flow/spares.tcl``, before the first timing repair, and every spare cell, tie cell and tie net is marked dont_touch, so that repair neither sizes nor removes them. doc/spare_cells.csv lists every spare with its place in the final layout (Rosasite-IFQ integration notes, Spare cells).
+The clusters stand on a grid of 7 x 5 tiles over the core, each tile 25.0 x 23.4 um. Every tile that holds logic gets one cluster, which puts a spare of each kind within about 20 um of nearly every cell. The other nine clusters go to the tiles with the most cells, in proportion to their count. In the final layout eight of them fell in the two northern tile rows, over the input stage and the window, and one in the southern row over the dequeue logic and output registers. The tiles of the bank row, where the pack network and merge sit between the macros, hold fewer cells because the macros take much of their area, and got one cluster each. A tile with two clusters places them side by side. A cluster that would fall on a macro or its halo moves to the nearer edge of the keep-out. The clusters are added after global placement by ``flow/spares.tcl``, before the first timing repair, and every spare cell, tie cell and tie net is marked dont_touch, so that repair neither sizes nor removes them. doc/spare_cells.csv lists every spare with its place in the final layout and its use (Rosasite-IFQ integration notes, Spare cells). Version 1.2 takes a DFFHQNx1 and an AO22x1 of cluster 12 and the AO22x1 of cluster 01, and puts the spare flop on the clock tree (Rosasite-IFQ integration notes, Metal-only change of version 1.2).
 
 Clock tree
 ----------
