@@ -24,3 +24,4 @@ mutants-02,mutant check at version 1.6d and own proofs of the survivors,,,,,,,
 eco-01,metal-only ECO of 1.2 with partial sign-off runs,32.6,0.0,11.8,,0,7987.2,62074
 route-08,sign-off of the 1.1 layout and of the ECO (both open),32.6,0.0,11.8,,0,7987.2,62074
 handoff-03,shift SDC traced; hand-off views of 1.2 read back,,,,,,,
+release-03,release runs of both configurations (failed on mutants),32.6,0.0,11.8,,0,7987.2,62074
