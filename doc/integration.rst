@@ -6,7 +6,7 @@ Rosasite-IFQ is handed to core integration as a hard block with the views below.
 Views
 -----
 
-``make handoff`` writes the views from the final layout into ``build/handoff/``. The parasitics are extracted first, in OpenROAD as sign-off extracts them. The abstract, the netlist and the two timing models are then written from the final database and those parasitics by the layout tool (``flow/handoff.tcl``), in one session a corner, so that neither model carries delays of the other corner. The GDS is the flow's own, copied, and the chain description and the spare list are traced from the final DEF. None of the views is committed, because each is rebuilt from the committed sources.
+``make handoff`` writes the views from the final layout into ``build/handoff/``. In version 1.2 the final layout is the ECO's, made in metal alone on the layout of 1.1 (see Metal-only change of version 1.2). The parasitics are extracted first, in OpenROAD as sign-off extracts them. The abstract, the netlist and the two timing models are then written from the final database and those parasitics by the layout tool (``flow/handoff.tcl``), in one session a corner, so that neither model carries delays of the other corner. The GDS is the flow's own, copied, and the chain description and the spare list are traced from the final DEF. None of the views is committed, because each is rebuilt from the committed sources.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ Views
      - ``scripts/scan_chains.py`` on the final DEF (see Scan chains)
    * - spare cells
      - ``spare_cells.csv``
-     - ``scripts/spare_list.py`` on the final DEF (see Spare cells), also committed as doc/spare_cells.csv
+     - ``scripts/spare_list.py`` on the final DEF and the ECO's list of the spares it took (see Spare cells), also committed as doc/spare_cells.csv
 
 The macros have a typical-only Liberty view, derated by 10% in every analysis, so every figure that rests on them is an estimate.
 
@@ -104,9 +104,9 @@ Constraints
 
 ``constraints/`` holds one plain SDC for each mode and corner, ``ifq_MODE_slow.sdc`` and ``ifq_MODE_fast.sdc`` for the modes func, shift, capture and bist, in ps and fF. The block's own SDC counts each port budget from the register nearest the clock's mean arrival, which it finds once the tree is built, and that register is not the same at the two corners. So ``flow/handoff_sdc.tcl`` reads each mode in OpenROAD on the final layout, the hand-off SPEF and the corner's libraries, and writes it out again with that register's clock pin as ``-reference_pin``. The written files need nothing else to be read. A slow file must be timed with the SS libraries and a fast file with the FF libraries.
 
-Read in OpenROAD (OpenSTA) that way, with the netlist and ``ifq.spef``, the func, capture and bist files give sign-off's worst setup and hold slack to the hundredth of a picosecond, and the shift files its setup (run record handoff-02). Nothing beyond the files has to be set for those: the SDC carries the uncertainty, the OCV derates, the macros' extra derate, the drivers and the loads.
+Read in OpenROAD (OpenSTA) that way, with the netlist and ``ifq.spef``, every file gives sign-off's worst setup and hold slack to the hundredth of a picosecond, on the same endpoints (run records handoff-02 and handoff-03). Nothing beyond the files has to be set: the SDC carries the uncertainty, the OCV derates, the macros' extra derate, the drivers and the loads.
 
-Shift hold needs one more setting. In shift ``scan_en`` is held at 1, and OpenSTA with the kit's ICG model passes no clock edge through a clock gate whose test enable is held high, so the registers behind the gates go untimed. The core must read the kit's sequential libraries with the ``when`` condition of the ICG cells' CLK to GCLK arc removed, as sign-off does. Read so, the shift files give hold 18.6 ps at SS and 13.0 ps at FF, against sign-off's 19.7 and 12.7 ps, because their reference register was resolved with the kit's model. Read with the kit's model, they give 42.7 and 18.2 ps, which leave those registers out and are not to be trusted.
+The shift files hold the scan enable at 1 on the SE pin of every scan flop rather than on ``scan_en``, and leave the clock gates' test enable unknown. The kit's ICG model puts a ``when`` condition on the falling CLK to GCLK arc and none on the rising one, and OpenSTA drops the rising arc once that condition holds. With SE held at 1, no register behind a clock gate would be timed, and the shift files of 1.1 read hold 42.65 and 18.21 ps for that reason. With SE unknown, OpenSTA times each gate as open, which is what ``scan_en`` makes it in shift. The SCAN_CFG bound into the gates' SE is cut in these files, because ``scan_en`` overrides it for the whole shift. Four ring-chain setup checks behind a lockup latch on a gated clock read 0.16 ps later at FF than in sign-off, with 4.8 ns of slack, because OpenSTA then takes the slower of the gate's two falling arcs. A core whose own shift constraints hold ``scan_en`` at 1 must keep that constant away from the block's clock gates in the same way, or read the sequential libraries with the condition removed from the ICG cells' CLK to GCLK arc, as sign-off does.
 
 Another timer can differ. The layout tool, for one, times one conditional arc of an AO33 cell 5 ps slower than OpenSTA and so reads a different worst path, and an SDC resolved on another extraction picks another reference register, about 1 ps apart.
 
@@ -575,7 +575,7 @@ The failing case is what a tester reads with the planted fault of ``tests/faults
 Spare cells
 -----------
 
-The block carries 616 spare cells in 44 clusters for logic fixes in metal alone (Rosasite-IFQ plan, Spare cells). Each cluster ``spare_NN`` holds the cells below, named ``spare_NN_KIND_I``, with a TIELO cell ``spare_NN_tie_low`` on the net ``spare_NN_low`` and a TIEHI cell ``spare_NN_tie_high`` on ``spare_NN_high``. Every spare input is on one of those two nets and every spare output is open. All spares are RVT.
+The block carries 616 spare cells in 44 clusters for logic fixes in metal alone (Rosasite-IFQ plan, Spare cells). Each cluster ``spare_NN`` holds the cells below, named ``spare_NN_KIND_I``, with a TIELO cell ``spare_NN_tie_low`` on the net ``spare_NN_low`` and a TIEHI cell ``spare_NN_tie_high`` on ``spare_NN_high``. In version 1.1 every spare input is on one of those two nets and every spare output is open. Version 1.2 takes three of them (see Metal-only change of version 1.2). All spares are RVT.
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +629,91 @@ The block carries 616 spare cells in 44 clusters for logic fixes in metal alone 
      - 44
      - D, CLK low, SETN and RESETN high
 
-doc/spare_cells.csv gives every spare and tie cell with its cluster, lower left corner in um and orientation in the final layout. It is generated by ``scripts/spare_list.py`` from the final DEF (``make spare-list``), and sign-off compares the committed copy with the one built from the sources, so the two cannot drift apart. The same file is among the hand-off views.
+doc/spare_cells.csv gives every spare and tie cell with its cluster, lower left corner in um and orientation in the final layout, and its use: ``free``, ``tie``, or the function and output net that an ECO gave it. It is generated by ``scripts/spare_list.py`` from the ECO's final DEF and the ECO's list of the spares it took (``make eco-spare-list``), and sign-off compares the committed copy with the one built from the sources, so the two cannot drift apart. The same file is among the hand-off views.
 
-In a metal ECO the fix takes a spare from the nearest cluster, moves its inputs from the tie net to the new nets and connects its output. The database marks every spare, tie cell and tie net dont_touch, and that mark must be cleared on the cells that an ECO uses. A spare flop needs its clock pin connected to a leaf net of the core clock tree beside its cluster, which adds one clock pin to that buffer's load and a few picoseconds to its sinks, so clock skew must be checked again. The asynchronous set and reset of ``dffr`` are active low and stay on the TIEHI net unless the fix needs them. Spare flops are not scanned, so a fix that adds state lowers the stuck-at coverage by the faults of that flop and its cone.
+In a metal ECO the fix takes the nearest free spare of the kind it needs, moves its inputs from the tie net to the new nets and connects its output. The database marks every spare, tie cell and tie net dont_touch, and that mark must be cleared on the cells that an ECO uses. A spare flop needs its clock pin connected to a leaf net of the core clock tree beside its cluster, which adds one clock pin to that buffer's load and a few picoseconds to its sinks, so clock skew must be checked again. The asynchronous set and reset of ``dffr`` are active low and stay on the TIEHI net unless the fix needs them. Spare flops are not scanned, so a fix that adds state lowers the stuck-at coverage by the faults of that flop and its cone.
+
+Metal-only change of version 1.2
+--------------------------------
+
+Version 1.2 makes two changes to the specification in metal alone (Rosasite-IFQ interface, Configuration and status ring and Test access port). ``window_stalls`` no longer counts the 644 stall cycles of a BIST run, and IDCODE reads version 2, ``0x21F90001``. Every cell of 1.1 stands where it was, with its size, and three spare cells carry the new logic. The RTL, bench and reference model of 1.1 stay as they are, and the changes to them are patches in ``eco/`` that ``make eco-sources`` applies to a copy under ``build/eco/src``. Synthesis of that copy (``make eco-synth``) gives the netlist against which sign-off proves the ECO's layout.
+
+``eco/eco.tcl`` (``make eco``) edits a copy of 1.1's final database, which make rebuilds from the committed scripts. It checks the structure around each edit, takes the nearest free spare of each kind from the spare list of 1.1, makes the connections below, rips up and routes again exactly the nets whose pins changed, and writes the fill stage of the flow variant ``eco``. The flow's final report and GDS steps then make ``build/flow/results/asap7/ifq/eco/6_final.*``. The script logs every spare it takes, every pin it disconnects and every connection it makes. ``signoff/ifq_eco.toml`` signs the ECO off against the same limits, with the patched sources and the ECO's netlist and layout.
+
+The logic
+~~~~~~~~~
+
+The counter's increment is ``go_q`` and not ``ready_q`` (net ``u_cfg._0450_`` from the AND2 ``u_cfg._1256_``). It feeds bit 0 and the carry into bit 1. A spare flop samples the BIST engine's busy bit in true polarity (net ``net4350``, ``u_bist.busy_q`` through an inverter, where the TAP's status synchronizer also samples it). It is clocked from ``clknet_leaf_50_clk``, the leaf of ``u_bist.busy_q`` itself, so that the hold check between the two sees no skew. Its QN, the inverted busy bit of the cycle before, gates the increment in a spare AO22 whose second product stays tied low, and both loads of the increment move to the AO22's output. That is ``go_q & ~fetch_ready & ~busy_seen`` of the patched RTL.
+
+Under IDCODE, bits 28 and 29 of the data register capture constants. The capture term of bit 28 (input C of its AO221, net ``u_tap._195_``, which is Capture-DR with IDCODE selected) is tied low on the nearest cluster's TIELO net. A second spare AO22, with both second inputs on the TIEHI net, adds that term to the next state of bit 29.
+
+.. list-table:: Spares taken
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - function
+     - inputs
+     - output net
+   * - ``spare_12_dff_0``
+     - DFFHQNx1
+     - BIST busy bit of the cycle before, inverted
+     - D ``net4350``, CLK ``clknet_leaf_50_clk``
+     - ``eco_busy_seen_n``
+   * - ``spare_12_ao22_0``
+     - AO22x1
+     - window-stall increment without the stalls of a BIST run
+     - A1 ``u_cfg._0450_``, A2 ``eco_busy_seen_n``, B1 and B2 ``spare_12_low``
+     - ``eco_window_stall``, to ``u_cfg._1323_/A1`` and ``u_cfg._1257_/B``
+   * - ``spare_01_ao22_0``
+     - AO22x1
+     - next state of IDCODE bit 29
+     - A1 ``u_tap._200_``, B1 ``u_tap._195_``, A2 and B2 ``spare_01_high``
+     - ``eco_idcode_bit29``, to ``u_tap.dr_shift[29]/D``
+
+``u_tap._375_/C`` moves from ``u_tap._195_`` to ``spare_01_low``. 613 spares stay free: every kind in all 44 clusters, except the AO22 of clusters 01 and 12 and the DFFHQN of cluster 12.
+
+Nets, layers and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each edited pin changes its old net and its new one. The sixteen pin edits touch eleven nets: the three new ones, ``u_cfg._0450_``, ``net4350``, ``clknet_leaf_50_clk``, ``u_tap._195_``, ``u_tap._200_``, and the tie nets ``spare_12_low``, ``spare_01_low`` and ``spare_01_high``. These are the only nets whose wires are taken up, so sign-off's goal bounds the rerouted nets at eleven, and added, removed, moved and resized cells at zero.
+
+The router put the eleven nets on M1 to M6 with vias V1 to V5, in 3 s of detailed routing with no violation. M7, M8 and M9 and the vias V6 to V9 are unchanged, and sign-off's frozen check holds them. The clock tree keeps its cells and places. Its leaf ``clknet_leaf_50_clk`` gains the spare flop as one sink, which the frozen check lists as its one allowed change.
+
+Slack and clocks
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Before and after the ECO, sign-off's figures (ps)
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (route-07)
+     - 1.2 ECO (route-08)
+   * - setup, slow corner, func, capture and bist
+     - +32.6
+     - +32.6
+   * - hold, fast corner, all modes
+     - +12.7
+     - +11.8
+   * - hold at ``spare_12_dff_0/D``, fast corner
+     -
+     - +14.8
+   * - setup at ``spare_12_dff_0/D``, slow corner
+     -
+     - +1116.6
+   * - hold at ``u_tap.dr_shift[28]/D`` and ``[29]/D``, fast corner
+     -
+     - +37.9 and +70.3
+   * - clock insertion and skew, func, slow corner
+     - 289.2 and 34.1
+     - 289.2 and 34.1
+
+The worst hold path is the same in both, ``fetch_data[171]`` to ``u_front.u_input.data_q[171]``. It lost 0.9 ps because the port budgets count from the register nearest the clock's mean arrival, and the new sink moved that choice at FF from ``u_back.u_output.g_lane[6].entry[57]`` to ``g_lane[1].entry[0]``, whose clock arrives 0.9 ps earlier.
+
+Testing
+~~~~~~~
+
+The patched bench checks the exact ``window_stalls`` count between two status reads around a BIST run with window stalls before and after it, and reads IDCODE ``0x21F90001`` (Testbench, Version 1.2). On 1.1's RTL it fails in ``reset_tap`` and ``tap_bist``, on the IDCODE value and the ``window_stalls`` count alone (``make eco-bench-fails``, also in CI). The ECO's sign-off runs the bench, BIST included, on its final netlist, and proves that netlist equal to the synthesis of the patched RTL. The spare flop is not on a scan chain, so stuck-at faults on it and on the AO22 it drives are not covered by scan patterns.
 
 Power
 -----

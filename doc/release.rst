@@ -1,6 +1,86 @@
 Rosasite-IFQ release notes
 ==========================
 
+Version 1.2
+-----------
+
+Version 1.2 is commit 92858a2. It is the first metal revision of 1.1: two changes of the specification made with spare cells alone, on 1.1's layout, whose base layers stay as they were. Later commits add only the records of its runs, documents and the proofs that stand in for the mutant bar. Version 1.1 is still built by a checkout of its own commit, and the RTL, testbench and flow scripts of 1.1 are unchanged in 1.2.
+
+What changed, and why:
+
+* ``window_stalls`` leaves out the 644 stall cycles of each BIST run, which are by design and hid real window stalls from performance analysis, and IDCODE reads version 2, ``0x21F90001``, so that a tester can tell the revision from 1.1 (Rosasite-IFQ interface, Configuration and status ring and Test access port).
+* Both are made by ``eco/eco.tcl`` on a copy of 1.1's final database, with a spare flop and two spare AO22 cells, sixteen pin edits and eleven nets routed again on M1 to M6. No cell is added, removed, moved or resized, and M7 to M9 are untouched (Rosasite-IFQ integration notes, Metal-only change of version 1.2; runs/eco-01.rst).
+* The RTL and bench changes are patches in ``eco/``, applied to a copy of the sources, and the synthesis of that copy is the netlist that the ECO is proved against. ``signoff/ifq_eco.toml`` signs the ECO off with the same limits, a frozen table that starts from 1.1's layout, and goals on cells and rerouted nets. ``make signoff`` builds both layouts and runs the command and the own checks on each.
+* The spare check tells the taken spares from the free ones, and doc/spare_cells.csv gives each spare's use and net.
+* The hand-off views come from the ECO's layout. The shift SDC holds the scan enable at the scan flops instead of at ``scan_en``, so that OpenSTA with the kit's libraries times the registers behind the clock gates and reads sign-off's shift hold, which the files of 1.1 did not (runs/handoff-03.rst).
+
+Status
+~~~~~~
+
+Version 1.2 is not signed off. ``make signoff`` on a clean checkout of the release commit (route-08) gave SIGNOFF OPEN for 1.1's layout with 28 checks passed and for the ECO with 30 checks passed, the mutant bar open in both and the record check having only written its figures, and every project script passed on both layouts. The release runs of the command on the same build (release-03) gave SIGNOFF FAIL on the mutant bar alone, with 29 checks passed for 1.1's layout and 31 for the ECO, the record check among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - route-08, ECO
+     - route-07 (1.1)
+   * - setup slack, slow corner, func, capture and bist
+     - 0
+     - +32.6 ps
+     - +32.6 ps
+   * - hold slack, fast corner, all modes
+     - 0
+     - +11.8 ps
+     - +12.7 ps
+   * - clock insertion and skew, func and capture, slow corner
+     - 350 and 80 ps
+     - 289.2 and 34.1 ps
+     - 289.2 and 34.1 ps
+   * - static drop, VDD and VSS
+     - 2.4%
+     - 1.73% and 1.51%
+     - 1.73% and 1.51%
+   * - SLVT share
+     - 35%
+     - 8.3% of 62,074 cells
+     - 8.3% of 62,074 cells
+   * - cells added, removed, moved, resized; nets rerouted
+     - 0; 11
+     - 0; 11
+     -
+   * - spare cells taken
+     -
+     - 3 of 616
+     - none
+   * - mutants, all and control
+     - 26 of 30 and 14 of 20
+     - 25 of 30 (open) and 18 of 20
+     - 25 of 30 (open) and 18 of 20
+   * - power at the workload
+     -
+     - 66.3 mW
+     - 66.3 mW
+
+Hold lost 0.9 ps on the same input path because the new clock sink moved the register from which the port budgets count (runs/eco-01.rst).
+
+Open items
+~~~~~~~~~~
+
+* ``ifq:mutants`` and ``ifq_eco:mutants``: 25 of 30 drawn mutants caught, against a bar of 26, with the same five survivors on both sources. The reason starts with ``tool:``, because the command at version 1.6d still stops each proof at 20 s of CPU at any patience. The own proofs that stand in (``make mutant-proofs``, runs/mutants-02.rst) prove survivor 23 harmless with ``scan_en`` held at 0, find 24, 27 and 33 different only at their own module's boundary, and leave 25 undecided at 600 s, so four survivors remain argued, not proved.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of 1.1 below still hold, except that the hand-off's shift SDC now reads sign-off's shift hold with the kit's own libraries. In addition:
+
+* The spare flop that delays the busy bit is not on a scan chain, so stuck-at faults on it and on the gate it drives are not covered by scan patterns.
+* The specification counts a window stall in the first cycle of a BIST run, which the bench cannot provoke, since that cycle is not visible at the ports.
+* The shift SDC holds the scan enable at the scan flops and leaves the clock gates' test enable unknown, which OpenSTA times as open gates. Another timer may treat an unknown enable differently, and four setup checks behind a lockup latch read 0.16 ps apart from sign-off at FF.
+* The ECO script names the nets and cells it edits as synthesis and repair named them in 1.1's layout, and stops when the structure around an edit is not what it expects. A rebuilt base layout with other names would need the script changed.
+* The sign-off command's frozen check cannot read the layout tool's database, so it starts from 1.1's final DEF.
+
 Version 1.1
 -----------
 
