@@ -4,7 +4,7 @@ Rosasite-IFQ release notes
 Version 1.2
 -----------
 
-Version 1.2 is commit 92858a2. It is the first metal revision of 1.1: two changes of the specification made with spare cells alone, on 1.1's layout, whose base layers stay as they were. Later commits add only the records of its runs, documents and the proofs that stand in for the mutant bar. Version 1.1 is still built by a checkout of its own commit, and the RTL, testbench and flow scripts of 1.1 are unchanged in 1.2.
+Version 1.2 is commit 92858a2. It is the first metal revision of 1.1: two changes of the specification made with spare cells alone, on 1.1's layout, whose base layers stay as they were. Later commits add only the records of its runs, documents, the proofs that stand in for the mutant bar, and shorter comments in the ECO script, whose commands and result are unchanged. Version 1.1 is still built by a checkout of its own commit, and the RTL, testbench and flow scripts of 1.1 are unchanged in 1.2.
 
 What changed, and why:
 

@@ -1,18 +1,4 @@
-# Metal-only change of version 1.2 on the routed layout of version 1.1
-#
-# window_stalls leaves out the stalls of a BIST run. A spare flop delays the
-# BIST engine's busy bit by one cycle, and a spare AO22, used as an AND, gates
-# the counter's increment with the delayed bit's inverse:
-#     busy_seen_n = spare DFFHQN, D = busy, on the clk leaf of busy
-#     stall = AO22 (increment, busy_seen_n, low, low)
-# The IDCODE version goes from 1 to 2, so bit 28 captures 0 and bit 29
-# captures 1 under IDCODE. The capture term of bit 28 is tied low, and a
-# spare AO22, used as an OR, adds that term to bit 29:
-#     bit 29 D = AO22 (old bit 29 D, high, idcode capture, high)
-#
-# Spares are taken from the spare list of the start layout, the nearest free
-# one of each kind. No cell is added, removed, moved or resized. Only the
-# nets whose pins change are ripped up and routed again.
+# Metal-only change of version 1.2 on the spare cells of 1.1's routed layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
@@ -181,8 +167,7 @@ expect {[[$bit28_gate getMaster] getName] eq {AO221x1_ASAP7_75t_R}} "bit 28 is n
 set idcode_capture [[$bit28_gate findITerm C] getNet]
 set bit29_next [pin_net $bit29 D]
 
-# Change 1: window_stalls
-# The router takes the layers and adjustments of the floorplan again.
+# Incremental routing, with the layers and adjustments of the floorplan
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     source $::env(FASTROUTE_TCL)
 } else {
@@ -191,6 +176,10 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 global_route -start_incremental
+
+# Change 1: window_stalls
+# A spare flop delays the BIST busy bit by one cycle, and a spare AO22 with
+# its second product tied low ANDs the increment with the flop's QN.
 
 lassign [centre $increment_gate] x y
 set stall_gate [take_spare AO22x1 $x $y]
@@ -221,6 +210,8 @@ foreach load $increment_loads {
 }
 
 # Change 2: IDCODE version 2
+# Bit 28 loses its capture term under IDCODE, and a spare AO22 with its
+# second inputs tied high ORs that term into bit 29.
 lassign [centre [instance $bit29]] x y
 set idcode_gate [take_spare AO22x1 $x $y]
 $idcode_gate setDoNotTouch 0
@@ -251,7 +242,8 @@ foreach {inst pin function} [list \
 close $channel
 
 # Routing of the touched nets
-# Each touched net loses its wires and is routed again in full. The tie nets
+# No cell is added, removed, moved or resized, so only the nets whose pins
+# changed lose their wires, and each is routed again in full. The tie nets
 # are dont_touch for the timing repair only, so the router may take them.
 puts "ECO: [llength $touched] nets to route again"
 foreach net $touched {
