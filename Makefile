@@ -4,11 +4,31 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD ?= build
+
+# Level: the base layout (ifq) or the derivative (LEVEL=wide, ifq_wide),
+# each in a build folder of its own. The derivative takes the netlist of
+# version 1.2's patched sources, which the ECO below also builds.
+LEVEL ?= base
+BASE_RESULTS = $(BUILD)/flow/results/asap7/ifq/base
+ifeq ($(LEVEL),wide)
+LEVEL_BUILD = $(BUILD)/wide
+SYNTH_DIR = $(BUILD)/eco/synth
+FLOW_CONFIG = flow/config_wide.mk
+FLOW_SETTINGS = flow/config.mk flow/config_wide.mk
+else ifeq ($(LEVEL),base)
+LEVEL_BUILD = $(BUILD)
 SYNTH_DIR = $(BUILD)/synth
+FLOW_CONFIG = flow/config.mk
+FLOW_SETTINGS = flow/config.mk
+else
+$(error LEVEL is base or wide)
+endif
 SYNTH_NETLIST = $(SYNTH_DIR)/ifq.v
-FLOW_WORK = $(BUILD)/flow
-RESULTS = $(FLOW_WORK)/results/asap7/ifq/base
-LOGS = $(FLOW_WORK)/logs/asap7/ifq/base
+FLOW_WORK = $(LEVEL_BUILD)/flow
+FLOW_VARIANT = $(LEVEL)
+RESULTS = $(FLOW_WORK)/results/asap7/ifq/$(FLOW_VARIANT)
+LOGS = $(FLOW_WORK)/logs/asap7/ifq/$(FLOW_VARIANT)
+REPORTS = $(FLOW_WORK)/reports/asap7/ifq/$(FLOW_VARIANT)
 FLOW_SDC ?= constraints/ifq_flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/,clocks.tcl ports.tcl crossings.tcl)
 
@@ -19,7 +39,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 endif
 
-FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/,floorplan.tcl scan_twin.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl)
+FLOORPLAN_SCRIPTS = $(FLOW_SETTINGS) $(addprefix flow/,floorplan.tcl scan_twin.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl)
 
 .PHONY: all synth floorplan global-place place cts global-route route final bumps spare-list \
 	ci-flow timing equivalence check-floorplan check-floorplan-fails clean-flow
@@ -29,11 +49,13 @@ all: place
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
+ifeq ($(LEVEL),base)
 $(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) $(SYNTH_DIR) $(FLOW_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/results.txt
+endif
 
 # Layout
 # A new netlist starts the layout afresh, so no stage of an older one is left behind.
@@ -94,9 +116,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(LAYOUT_FLOW) do-gds
 
 # Supply feed points of the drop analysis, one for each bump over the final die
-bumps: signoff/ifq_bumps.toml
+BUMPS = signoff/$(if $(filter wide,$(LEVEL)),ifq_wide,ifq)_bumps.toml
 
-signoff/ifq_bumps.toml: $(RESULTS)/6_final.def scripts/bump_sources.py
+bumps: $(BUMPS)
+
+$(BUMPS): $(RESULTS)/6_final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< $@
 
 # DEF and netlist of a saved stage
@@ -108,23 +132,34 @@ ci-flow: $(RESULTS)/3_3_place_gp.def
 # Slow-corner timing of the placed design
 timing: $(RESULTS)/3_place.def
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=3_timing > /dev/null
-	cat $(FLOW_WORK)/reports/asap7/ifq/base/3_timing.txt
+	cat $(REPORTS)/3_timing.txt
 
-# Equivalence of the last netlist of the CI flow with the RTL
+# Equivalence of the last netlist of the CI flow with the RTL, the patched
+# sources' for the derivative
+EQUIVALENCE_RTL = $(if $(filter wide,$(LEVEL)),$(ECO_RTL_FILES),$(RTL_FILES))
+
 equivalence: $(RESULTS)/3_3_place_gp.def
-	$(call prove_equivalence,$(RESULTS)/3_3_place_gp.v,$(BUILD)/equivalence)
+	$(call prove_equivalence,$(RESULTS)/3_3_place_gp.v,$(LEVEL_BUILD)/equivalence)
 
 # Floorplan and scan targets, at the floorplan and after detailed placement
 CHECK_FLOORPLAN = $(LAYOUT_TCL) scripts/check_floorplan.tcl
 
 check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
-	CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_STAGE=floorplan SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
-	CHECK_DEF=$(RESULTS)/3_place.def CHECK_STAGE=placed SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
+	CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_STAGE=floorplan SETTINGS="$(FLOW_SETTINGS)" $(CHECK_FLOORPLAN)
+	CHECK_DEF=$(RESULTS)/3_place.def CHECK_STAGE=placed SETTINGS="$(FLOW_SETTINGS)" $(CHECK_FLOORPLAN)
 
 # The check must fail on the settings in tests/cases, which let signals reach M8.
 check-floorplan-fails: $(RESULTS)/3_place.def
 	! CHECK_DEF=$(RESULTS)/3_place.def CHECK_STAGE=placed \
 		SETTINGS="flow/config.mk tests/cases/floorplan_m8_signals.mk" $(CHECK_FLOORPLAN)
+
+# The derivative's floorplan held to the base's targets (46%, 3:2) must fail
+# on utilization and outline.
+.PHONY: check-floorplan-wide-fails
+check-floorplan-wide-fails: $(RESULTS)/2_floorplan.def
+	! CHECK_DEF=$< CHECK_STAGE=floorplan SETTINGS="flow/config.mk" $(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan_base_targets.log 2>&1
+	grep -E '^FAIL  (utilization|outline)' $(LOGS)/check_floorplan_base_targets.log
+	test "$$(grep -c -E '^FAIL  (utilization|outline)' $(LOGS)/check_floorplan_base_targets.log)" = 2
 
 # A cluster with a NOR2 in place of a NAND2 must fail the spare mix.
 .PHONY: check-spares-fails
@@ -138,7 +173,8 @@ check-spares-fails: $(RESULTS)/3_place.def
 
 # Spare cells of the final layout for metal-only fixes, compared by sign-off
 # with the committed copy in doc/
-SPARE_LIST = $(BUILD)/spares/spare_cells.csv
+SPARE_LIST = $(LEVEL_BUILD)/spares/spare_cells.csv
+BASE_SPARE_LIST = $(BUILD)/spares/spare_cells.csv
 
 spare-list: $(SPARE_LIST)
 
@@ -158,9 +194,9 @@ ECO_PATCHES = eco/rtl.patch eco/bench.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/ifq.v
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/ifq/eco
-ECO_LOGS = $(FLOW_WORK)/logs/asap7/ifq/eco
-ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco
+ECO_RESULTS = $(BUILD)/flow/results/asap7/ifq/eco
+ECO_LOGS = $(BUILD)/flow/logs/asap7/ifq/eco
+ECO_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(abspath $(BUILD)/flow) DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=eco
 ECO_SPARE_USE = $(ECO_RESULTS)/spare_use.csv
 ECO_SPARE_LIST = $(ECO_BUILD)/spares/spare_cells.csv
 
@@ -185,16 +221,16 @@ $(ECO_NETLIST): $(ECO_SOURCES)/design.json $(FLOW_SDC_FILES) tools/synth.tcl
 		|| { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	cat $(ECO_SYNTH_DIR)/results.txt
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(SPARE_LIST) eco/eco.tcl
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/ifq/eco $(FLOW_WORK)/objects/asap7/ifq/eco
+$(ECO_RESULTS)/6_1_fill.odb: $(BASE_RESULTS)/6_final.odb $(BASE_SPARE_LIST) eco/eco.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(BUILD)/flow/reports/asap7/ifq/eco $(BUILD)/flow/objects/asap7/ifq/eco
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	ECO_SPARES=$(abspath $(SPARE_LIST)) ECO_SPARE_USE=$(abspath $(ECO_SPARE_USE)) \
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	ECO_SPARES=$(abspath $(BASE_SPARE_LIST)) ECO_SPARE_USE=$(abspath $(ECO_SPARE_USE)) \
 		$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	grep '^ECO:' $(ECO_LOGS)/6_0_eco.log
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/final_prepare.tcl
 	$(ECO_FLOW) do-6_final.sdc do-6_report
@@ -253,7 +289,7 @@ $(BUILD)/cells/cells_%.v: $(KIT_CELL_MODELS)
 # shift run, with two flops exchanged in the description, must fail.
 .PHONY: scan-sim xcheck
 SCAN_STAGE ?= 3_place
-SCAN_SIM ?= $(BUILD)/scan_sim
+SCAN_SIM ?= $(LEVEL_BUILD)/scan_sim
 # The own checks read the base layout unless the ECO's is named here.
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_LOGS ?= $(LOGS)
@@ -280,8 +316,8 @@ scan-sim: $(CHECK_RESULTS)/$(SCAN_STAGE).def $(CELL_MODELS)
 # (XCHECK_STAGE). The RTL with the reset of the ring's shift register
 # taken out must fail.
 XCHECK_STAGE ?= 3_place
-XCHECK ?= $(BUILD)/xcheck
-XCHECK_RTL ?= $(RTL_FILES)
+XCHECK ?= $(LEVEL_BUILD)/xcheck
+XCHECK_RTL ?= $(if $(filter wide,$(LEVEL)),$(ECO_RTL_FILES),$(RTL_FILES))
 XCHECK_BENCH = tests/xcheck/ifq_xcheck_tb.v
 XCHECK_BROKEN = $(XCHECK)/broken
 
@@ -315,7 +351,7 @@ OWN_CHECKS = check-floorplan check-floorplan-fails check-spares-fails check-fina
 .PHONY: check-final check-clock check-clock-fails check-vt check-vt-fails own-checks picture signoff
 
 check-final: $(FINAL).def
-	CHECK_DEF=$(FINAL).def CHECK_STAGE=placed SETTINGS=flow/config.mk SPARE_USE=$(SPARE_USE) $(CHECK_FLOORPLAN)
+	CHECK_DEF=$(FINAL).def CHECK_STAGE=placed SETTINGS="$(FLOW_SETTINGS)" SPARE_USE=$(SPARE_USE) $(CHECK_FLOORPLAN)
 
 check-clock: $(FINAL).def $(FINAL).spef
 	@status=0; \
@@ -351,8 +387,17 @@ own-checks: $(OWN_CHECKS)
 # the fast clock-to-output, then the SDC of each mode at each corner resolved
 # on the final layout, the GDS, and the chain description and spare list
 # traced from the final DEF. The final layout of 1.2 is the ECO's.
-HANDOFF = $(BUILD)/handoff
+# The derivative's views come from its own final layout, into its own folder.
+HANDOFF = $(LEVEL_BUILD)/handoff
+ifeq ($(LEVEL),wide)
+HANDOFF_FINAL = $(RESULTS)/6_final
+HANDOFF_SPARE_USE =
+PICTURE = doc/layout_wide.png
+else
 HANDOFF_FINAL = $(ECO_RESULTS)/6_final
+HANDOFF_SPARE_USE = --use $(ECO_SPARE_USE)
+PICTURE = doc/layout.png
+endif
 HANDOFF_MODES = func shift capture bist
 # The parasitics and the SDC come from OpenROAD, as at sign-off. The layout
 # tool's extraction and timer read setup 6 ps short of it (runs/handoff-02.rst).
@@ -382,25 +427,38 @@ handoff: $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).def
 	done
 	cp $(HANDOFF_FINAL).gds $(HANDOFF)/ifq.gds
 	python3 scripts/scan_chains.py $(HANDOFF_FINAL).def $(HANDOFF)/scan_chains.tsv
-	python3 scripts/spare_list.py $(HANDOFF_FINAL).def $(HANDOFF)/spare_cells.csv --use $(ECO_SPARE_USE)
+	python3 scripts/spare_list.py $(HANDOFF_FINAL).def $(HANDOFF)/spare_cells.csv $(HANDOFF_SPARE_USE)
 	ls $(HANDOFF) $(HANDOFF)/constraints
 
-# Layout picture of the README
-picture: doc/layout.png
+# Layout pictures of the README and the plan
+picture: $(PICTURE)
 
-doc/layout.png: $(HANDOFF_FINAL).def scripts/layout_picture.py
+$(PICTURE): $(HANDOFF_FINAL).def scripts/layout_picture.py
 	klayout -zz -rd layout_def=$< -rd png=$(abspath $@) -rd lef_dir=$(PLATFORM_DIR)/lef -r scripts/layout_picture.py
 
 # Sign-off
-# Every level is built from the RTL to GDS, the base layout of 1.1 and the
-# ECO's layout of 1.2 on it, and the drop analysis gets the bumps over the
-# final die. Then the sign-off command runs every check in every mode on
-# each, and the own checks run on each final netlist and layout. An own
-# check whose target name leads a line of signoff/pending counts as open,
-# as the command counts its own pending items. Any other failure fails.
+# Every level is built from the RTL to GDS: the base layout of 1.1, the
+# ECO's layout of 1.2 on it, and the derivative ifq_wide. The drop analysis
+# gets the bumps over each final die. Then the sign-off command runs every
+# check in every mode on each, one run after another, since a whole run
+# takes about 30 GB. The own checks run on each final netlist and layout. An
+# own check whose target name leads a line of signoff/pending counts as
+# open, as the command counts its own pending items. Any other failure fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = ifq ifq_eco
+SIGNOFF_CONFIGS = ifq ifq_eco ifq_wide
+WIDE_RESULTS = $(BUILD)/wide/flow/results/asap7/ifq/wide
+
+# The derivative, built by a make of its own level
+.PHONY: wide-layout
+wide-layout: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory LEVEL=wide final bumps spare-list $(WIDE_RESULTS)/2_floorplan.def $(WIDE_RESULTS)/3_place.def
+
+# The derivative's layout gets the floorplan check at the floorplan, after
+# placement and on the final DEF, with its own targets, and the chain,
+# four-state, clock tree and SLVT checks.
+WIDE_CHECKS = check-floorplan check-floorplan-wide-fails check-final check-clock check-vt scan-sim xcheck
+WIDE_CHECK_SETTINGS = LEVEL=wide
 
 # The ECO's layout gets the chain, four-state, clock tree and SLVT checks,
 # and the floorplan check with its spares told apart by the ECO's list.
@@ -427,7 +485,7 @@ endif
 endif
 
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef signoff/ifq_bumps.toml $(SPARE_LIST) \
-		$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_NETLIST) $(ECO_SPARE_LIST)
+		$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_NETLIST) $(ECO_SPARE_LIST) wide-layout
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		echo "== sign-off of $$config"; \
@@ -435,13 +493,14 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef s
 		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $$log 2>&1 || failed=1; \
 		grep -E '^(FAIL|OPEN|SIGNOFF)' $$log || { tail -20 $$log; failed=1; }; \
 	done; \
-	for check in $(OWN_CHECKS) $(addprefix eco:,$(ECO_CHECKS)); do \
+	for check in $(OWN_CHECKS) $(addprefix eco:,$(ECO_CHECKS)) $(addprefix wide:,$(WIDE_CHECKS)); do \
 		echo "== $$check"; \
 		case $$check in \
 			eco:*) settings='$(ECO_CHECK_SETTINGS)';; \
+			wide:*) settings='$(WIDE_CHECK_SETTINGS)';; \
 			*) settings=;; \
 		esac; \
-		if eval $(MAKE) --no-print-directory $${check#eco:} SCAN_STAGE=6_final XCHECK_STAGE=6_final $$settings; then \
+		if eval $(MAKE) --no-print-directory $${check#*:} SCAN_STAGE=6_final XCHECK_STAGE=6_final $$settings; then \
 			echo "passed: $$check"; \
 		elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
 			echo "open: $$check"; \
@@ -453,4 +512,4 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef s
 	exit $$failed
 
 clean-flow:
-	rm -rf $(FLOW_WORK) $(BUILD)/equivalence
+	rm -rf $(FLOW_WORK) $(LEVEL_BUILD)/equivalence

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Core of the planned utilization, three wide by two high
+# Core of the planned utilization and shape, unless the level gives its die
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {
@@ -32,14 +32,20 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
-set core_width [expr {sqrt($core_target * $::env(FLOORPLAN_ASPECT))}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $::env(FLOORPLAN_ASPECT) / $row_height) * $row_height}]
-
 set margin $::env(CORE_MARGIN_UM)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+if {[info exists ::env(FLOORPLAN_DIE_UM)]} {
+    lassign $::env(FLOORPLAN_DIE_UM) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+} else {
+    set core_target [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
+    set core_width [expr {sqrt($core_target * $::env(FLOORPLAN_ASPECT))}]
+    set core_width [expr {round($core_width / $site_width) * $site_width}]
+    set core_height [expr {round($core_width / $::env(FLOORPLAN_ASPECT) / $row_height) * $row_height}]
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -118,7 +118,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_ports west $west $core_bottom [expr {$core_bottom + $::env(BANK_ROW_FRACTION) * $core_height}]
+if {[info exists ::env(BANK_ROW_OFFSET_UM)]} {
+    set west_top [expr {$core_bottom + $::env(BANK_ROW_OFFSET_UM)}]
+} else {
+    set west_top [expr {$core_bottom + $::env(BANK_ROW_FRACTION) * $core_height}]
+}
+place_ports west $west $core_bottom $west_top
 
 # Every port must have found its place.
 foreach bterm [$block getBTerms] {

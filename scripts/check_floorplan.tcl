@@ -76,7 +76,8 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
     verdict utilization [expr {abs($utilization - $target) <= 1.0}] \
         [format "%.2f%% of a %.2f x %.2f um core, target %.0f%% +- 1" $utilization $core_width $core_height $target]
     set aspect [expr {$core_width / $core_height}]
-    verdict outline [expr {abs($aspect - 1.5) <= 0.01}] [format "width over height %.3f, target 1.5" $aspect]
+    set shape $setting(FLOORPLAN_ASPECT)
+    verdict outline [expr {abs($aspect - $shape) <= 0.01}] [format "width over height %.3f, target %s" $aspect $shape]
 }
 
 # Macro orientation and channels
@@ -102,10 +103,19 @@ foreach gap $gaps index {1 2 3 4 5 6 7} {
     }
 }
 verdict bank_channels $channels_ok "gaps west to east $gaps um, channels at least $setting(BANK_CHANNEL_UM)"
+# The row's bottom edge lies at the level's set height above the core's
+# bottom edge, or at its share of the core height, within the 2.16 um grid
+# of the macro edges.
 set bottoms [lsort -unique [lmap inst $banks {[$inst getBBox] yMin}]]
-set height_share [expr {[um [expr {[lindex $bottoms 0] - [$core yMin]}]] / $core_height}]
-verdict bank_row [expr {[llength $bottoms] == 1 && $height_share >= 0.2 && $height_share <= 0.4}] \
-    [format "banks in one row whose bottom lies at %.2f of the core height" $height_share]
+set row_offset [um [expr {[lindex $bottoms 0] - [$core yMin]}]]
+if {[info exists setting(BANK_ROW_OFFSET_UM)]} {
+    set planned $setting(BANK_ROW_OFFSET_UM)
+} else {
+    set planned [expr {$setting(BANK_ROW_FRACTION) * $core_height}]
+}
+verdict bank_row [expr {[llength $bottoms] == 1 && abs($row_offset - $planned) <= 1.08}] \
+    [format "banks in one row whose bottom lies %.2f um above the core's, %.2f of its height, planned %.2f um" \
+        $row_offset [expr {$row_offset / $core_height}] $planned]
 lassign $records west_record east_record
 set west_box [$west_record getBBox]
 set east_box [$east_record getBBox]
@@ -167,6 +177,40 @@ foreach row [$block getRows] {
 }
 verdict keepout_clear [expr {![llength $intruders]}] \
     "[llength $intruders] cells or rows in macro halos [lrange $intruders 0 4]"
+
+# Band densities
+# Cell area over the free area of the band north of the bank row's halo and
+# of the band south of it, record macros and their halos left out. Reported
+# for the placed design, where it shows whether the row sits where the two
+# bands' loads put it.
+if {$::env(CHECK_STAGE) eq "placed"} {
+    set row_south [expr {[lindex $bottoms 0] - $halo_y}]
+    set row_north [expr {[[[lindex $banks 0] getBBox] yMax] + $halo_y}]
+    set bands [list north $row_north [$core yMax] south [$core yMin] $row_south]
+    set figures {}
+    foreach {band y0 y1} $bands {
+        set free [expr {double([$core xMax] - [$core xMin]) * ($y1 - $y0)}]
+        foreach keepout $keepouts {
+            lassign $keepout name kx0 ky0 kx1 ky1
+            set overlap [expr {max(0, min($ky1, $y1) - max($ky0, $y0))}]
+            set free [expr {$free - double($kx1 - $kx0) * $overlap}]
+        }
+        set used 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set y [$box yCenter]
+            if {$y >= $y0 && $y < $y1} {
+                set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+            }
+        }
+        lappend figures [format "%s %.1f%% of %.0f um2" $band [expr {100.0 * $used / $free}] [expr {$free / $dbu / $dbu}]]
+    }
+    puts "note  band_density: [join $figures {, }]"
+}
 
 # Pin sides
 # Each prefix keeps to its edge. Clock and reset sit in the middle tenth of
