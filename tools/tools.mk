@@ -12,8 +12,9 @@ LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_SEED ?= 1
 LAYOUT_TCL = $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
@@ -49,7 +50,7 @@ define prove_equivalence
 	cp -r $(SYNTH_DIR)/stages $$dir/in/stages && \
 	gatesyn ref --top ifq --threads $(THREADS) --blackbox fakeregfile_64x64 --blackbox fakeregfile_32x46 --remove-port scan_out \
 		$(addprefix --lib ,$(EQUIVALENCE_LIBS)) --findings $$dir/in/findings.txt \
-		-o $$dir/in/reference.v $(RTL_FILES) > $$dir/reference.log 2>&1 && \
+		-o $$dir/in/reference.v $(EQUIVALENCE_RTL) > $$dir/reference.log 2>&1 && \
 	sed -e 's|@LIBS@|$(subst $(empty) ,$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|' \
 		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck/job.yaml > $$dir/job.yaml && \
 	cd $$dir && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status; }
