@@ -118,3 +118,33 @@ Second reading
      - medium
      - Pairs fuse only within one block. A possible first instruction waits while its block's remaining parcels are staged, and the extra-partner rule applies at the last lane that the pack-width limit allows.
      - ``fusion`` (late arrival and pack-width cases)
+
+Review of the derivative ifq_wide
+---------------------------------
+
+The plan of the derivative (Rosasite-IFQ plan, Derivative ifq_wide) was reviewed against its budgets before its layout, by a reviewer who had no part in it. The arithmetic of the die, core, grid, pins and bumps was found sound, and three faults were shown. The fix column gives what the review asked for and, where the runs then showed otherwise, what the layout does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With the bank row's bottom edge at a quarter of the 92.88 um core (25.92 um in the die), the north band is 40 um tall, with 7,170 um2 free for about 4,940 um2 of input, window and loop cells: 69%, or 74% with the tree and repair buffers, against 50% on the base, while the south band is at 30%.
+     - high
+     - The review's fix, a row bottom near 19.4 um from the bands' loads, was laid out first (runs/wide-01.rst). The placer put 4,471 um2 north and 1,547 um2 south (53.4% and 51.4%), and the global router overflowed 1,135 gcell edges, three quarters of them in the 16 um south band, whose horizontal tracks the read and write crossbars and the record outputs share. The row is therefore back at a quarter of the core height (23.76 um above the core's bottom edge), where the bands read 53.2% and 50.8% and the overflow fell to 315 edges (runs/wide-02.rst).
+     - the floorplan check's band densities on the derivative; wide-01 and wide-02, each with its congestion map
+   * - D2
+     - The derivative's outline is 2:1 at 55.1%, and a core of 9,415 um2 at 46% needs 20,467 um2, more than the area goal allows. The base's floorplan check (46% within 1, width over height 1.5 within 0.01) fails on it.
+     - medium
+     - The base keeps 3:2 at 46%. The 2:1 shape and 55% are the derivative's own targets, because its slot is shorter, and the floorplan check reads each level's targets from its settings.
+     - ``make check-floorplan`` on both levels in CI; ``make LEVEL=wide check-floorplan-wide-fails``, which holds the derivative to the base's targets and must fail on utilization and outline
+   * - D3
+     - The die centre (95.04, 48.60) lies inside bank 3, so the clock root cannot go there, and the nearest legal point north of the row is 145.7 um from the south-west core corner.
+     - low
+     - No script change. The tree builder places its buffers on legal sites by itself: the root buffer stands by the ``clk`` pin and the first branch buffer in channel 1, west of bank 3. The routed tree measures 282.2 ps of insertion and 26.0 ps of skew at the slow corner in func and capture, against limits of 350 and 80 ps.
+     - the own clock script on the derivative's routed layout (runs/wide-02.rst)

@@ -360,6 +360,60 @@ The block is one level, so its flat timing is its own timing and no separate fla
 
 Synthesis reads the LVT, RVT and SLVT libraries together and maps each path to the cells that meet the clock with the least leakage, and the flow's repair does the same. The clock tree is LVT and the scan flops mostly RVT. The routed block ends up 70% RVT, 22% LVT and 8.3% SLVT (route-07), well inside the 35% SLVT limit. The SLVT share moves by a few points between layouts that differ only by noise (6.1% in route-05). We leave that mix as built. At the typical corner an LVT cell leaks about ten times as much as its RVT twin and an SLVT cell about a hundred times (INVx2), the chip carries twelve copies of the block, and timing is met without moving more cells to the faster flavours.
 
+Derivative ifq_wide
+-------------------
+
+The block has a second outline for a shorter, wider slot in the core: the level ``ifq_wide``, signed off with ``signoff/ifq_wide.toml``. Its function is version 1.2's, synthesized afresh from the patched sources that the ECO of 1.2 also uses, and its targets are the base design's, but for the outline. Its layout settings are ``flow/config_wide.mk`` on top of ``flow/config.mk``, and ``make LEVEL=wide`` builds it in ``build/wide``. The base design and its ECO are unchanged beside it.
+
+Outline
+~~~~~~~
+
+The die is 190.08 x 97.20 um, 18,475.8 um2 against a goal of 18,476 um2, and the core sits 2.16 um inside every edge, 185.76 x 92.88 um (3,440 sites by 344 rows). The patched sources synthesize to 7,313 um2 of cells with scan flops, which with the 2,077 um2 of macros fill 54.4% of the core at the floorplan, and the spare cells add 0.5 points after global placement. The level's own targets are therefore 55% and a 2:1 core. 46% cannot be had in this slot, since 9,415 um2 at 46% needs a 20,467 um2 core, more than the whole die (Rosasite-IFQ design review, D2).
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is the base design's, scaled to the new core. The bank row keeps its 122.88 um and its channels, from x = 34.56 to 157.44 um, which leaves 32.4 um west of it and 30.5 um east of it for logic. The record macros stay flush with the west and east core edges, just north of the row (y = 56.16 um). The pins keep their sides and their order along each edge.
+
+The row's bottom edge is at 25.92 um in the die, 23.76 um above the core's bottom edge, a quarter of the core height as on the base. That leaves a south band 22.7 um tall under the row's halo and a north band 40.0 um tall over it. The review had asked for the row at 19.4 um, from estimated loads of 4,940 um2 north and 1,300 um2 south (D1). Laid out that way, the placer put 4,471 um2 north and 1,547 um2 south, at 53% and 51%, and the global router overflowed on 1,135 gcell edges, three quarters of them in the 16 um south band at the middle of the die (runs/wide-01.rst). That band carries the read crossbar's 512-bit bus, the record slots' 184 output bits on their way to the ends of the south edge, and the write crossbar, which the placer puts south of the row here as on the base. Their horizontal tracks, not the cells' area, set the band's height. At a quarter of the core height the bands read 53.2% north and 50.8% south after placement, 55.1% and 53.4% in the final layout, and the overflow fell to 315 edges (runs/wide-02.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - from, to (um)
+     - pitch (um)
+   * - north, M5
+     - 653
+     - x = 2.32 to 187.79
+     - 0.284
+   * - south, M5
+     - 712
+     - x = 2.27 to 187.79
+     - 0.261
+   * - west, M4
+     - 46
+     - y = 2.41 to 25.64
+     - 0.516
+
+The north edge gives a pin 5.9 tracks of M5, against 5.6 on the base.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid script is the base design's. Its straps start from the core's lower-left corner at the same pitches, so the new core gets 31 M9 straps of each rail and 15 or 16 M8 straps, and every macro its own M5, M6 and M7 straps as on the base. Bumps stay on the 50 um checkerboard from 25 um in. Over 190.08 x 97.20 um that gives columns at 25, 75, 125 and 175 um and rows at 25 and 75 um, eight bumps as on the base: VDD at (25, 25), (125, 25), (75, 75) and (175, 75), VSS at the other four. Each pad of 20 um still lies inside the die (the top row reaches 85 um and the last column 185 um), and sign-off feeds VDD at 143 points and VSS at 165 (signoff/ifq_wide_bumps.toml). Each macro is nearer a bump of each rail than on the base die. The drop reads 1.64% on VDD and 1.68% on VSS (runs/wide-02.rst).
+
+Clock tree
+~~~~~~~~~~
+
+The tree scripts and settings are the base design's. The die centre (95.04, 48.60) lies inside bank 3, so no buffer can stand there (D3). The tree builder places its buffers on legal sites by itself: the root buffer stands by the ``clk`` pin on the north edge, and the first branch buffer in channel 1 at (85.5, 32.1), 10 um west of the centre. The routed tree measures 282.2 ps of insertion and 26.0 ps of skew at the slow corner in func and capture, and 168.3 and 25.0 ps at the fast corner, over 5,814 register and 20 macro clock pins.
+
+Spare cells
+~~~~~~~~~~~
+
+The 44 clusters of the base design stand on 8 x 4 tiles of 23.2 x 23.2 um, square as on the base, and the derivative's spare list is doc/spare_cells_wide.csv.
+
 RTL freeze
 ----------
 

@@ -25,3 +25,8 @@ eco-01,metal-only ECO of 1.2 with partial sign-off runs,32.6,0.0,11.8,,0,7987.2,
 route-08,sign-off of the 1.1 layout and of the ECO (both open),32.6,0.0,11.8,,0,7987.2,62074
 handoff-03,shift SDC traced; hand-off views of 1.2 read back,,,,,,,
 release-03,release runs of both configurations (failed on mutants),32.6,0.0,11.8,,0,7987.2,62074
+wide-01,global route of ifq_wide (row at 17.28 um),14.1,0.0,20.0,1135,,7955.9,
+wide-02,sign-off of ifq_wide (row at a quarter height; mutants and record failed),20.0,0.0,14.6,315,0,7971.5,62840
+wide-03a,global route of ifq_wide (row at 28.08 um),16.4,0.0,20.0,260,,7962.4,
+wide-03b,global route of ifq_wide (density 0.668),14.4,0.0,20.0,280,,7960.4,
+wide-03c,global route of ifq_wide (macro M6 straps halved),13.6,0.0,20.0,295,,7966.9,
