@@ -375,6 +375,11 @@ Floorplan
 
 The arrangement is the base design's, scaled to the new core. The bank row keeps its 122.88 um and its channels, from x = 34.56 to 157.44 um, which leaves 32.4 um west of it and 30.5 um east of it for logic. The record macros stay flush with the west and east core edges, just north of the row (y = 56.16 um). The pins keep their sides and their order along each edge.
 
+.. image:: layout_wide.png
+   :width: 480
+
+The picture shows the derivative's final layout in the colours of the README's picture (``make LEVEL=wide picture``, from wide-02's layout).
+
 The row's bottom edge is at 25.92 um in the die, 23.76 um above the core's bottom edge, a quarter of the core height as on the base. That leaves a south band 22.7 um tall under the row's halo and a north band 40.0 um tall over it. The review had asked for the row at 19.4 um, from estimated loads of 4,940 um2 north and 1,300 um2 south (D1). Laid out that way, the placer put 4,471 um2 north and 1,547 um2 south, at 53% and 51%, and the global router overflowed on 1,135 gcell edges, three quarters of them in the 16 um south band at the middle of the die (runs/wide-01.rst). That band carries the read crossbar's 512-bit bus, the record slots' 184 output bits on their way to the ends of the south edge, and the write crossbar, which the placer puts south of the row here as on the base. Their horizontal tracks, not the cells' area, set the band's height. At a quarter of the core height the bands read 53.2% north and 50.8% south after placement, 55.1% and 53.4% in the final layout, and the overflow fell to 315 edges (runs/wide-02.rst).
 
 .. list-table::
@@ -402,7 +407,7 @@ The north edge gives a pin 5.9 tracks of M5, against 5.6 on the base.
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-The grid script is the base design's. Its straps start from the core's lower-left corner at the same pitches, so the new core gets 31 M9 straps of each rail and 15 or 16 M8 straps, and every macro its own M5, M6 and M7 straps as on the base. Bumps stay on the 50 um checkerboard from 25 um in. Over 190.08 x 97.20 um that gives columns at 25, 75, 125 and 175 um and rows at 25 and 75 um, eight bumps as on the base: VDD at (25, 25), (125, 25), (75, 75) and (175, 75), VSS at the other four. Each pad of 20 um still lies inside the die (the top row reaches 85 um and the last column 185 um), and sign-off feeds VDD at 143 points and VSS at 165 (signoff/ifq_wide_bumps.toml). Each macro is nearer a bump of each rail than on the base die. The drop reads 1.64% on VDD and 1.68% on VSS (runs/wide-02.rst).
+The grid script is the base design's. Its straps start from the core's lower-left corner at the same pitches, so the new core gets 31 M9 straps of each rail and 15 or 16 M8 straps, and every macro its own M5, M6 and M7 straps as on the base. Bumps stay on the 50 um checkerboard from 25 um in. Over 190.08 x 97.20 um that gives columns at 25, 75, 125 and 175 um and rows at 25 and 75 um, eight bumps as on the base: VDD at (25, 25), (125, 25), (75, 75) and (175, 75), VSS at the other four. Each pad of 20 um still lies inside the die (the top row reaches 85 um and the last column 185 um), and sign-off feeds VDD at 143 points and VSS at 165 (signoff/ifq_wide_bumps.toml). The drop reads 1.64% on VDD and 1.68% on VSS (runs/wide-02.rst).
 
 Clock tree
 ~~~~~~~~~~
@@ -412,7 +417,7 @@ The tree scripts and settings are the base design's. The die centre (95.04, 48.6
 Spare cells
 ~~~~~~~~~~~
 
-The 44 clusters of the base design stand on 8 x 4 tiles of 23.2 x 23.2 um, square as on the base, and the derivative's spare list is doc/spare_cells_wide.csv.
+The 44 clusters of the base design stand on 8 x 4 tiles of 23.2 x 23.2 um, near the base's 25.0 x 23.4 um, and the derivative's spare list is doc/spare_cells_wide.csv.
 
 RTL freeze
 ----------

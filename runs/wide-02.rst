@@ -82,7 +82,7 @@ The own checks all passed on the final layout: the floorplan check with the leve
      - +14.6
    * - shift setup, slow corner (ps)
      - +1405.2
-     - +4562.0
+     - +1487.2
    * - static drop, VDD / VSS
      - 1.73% / 1.51%
      - 1.64% / 1.68%
@@ -108,4 +108,4 @@ The own checks all passed on the final layout: the floorplan check with the leve
      - 554,862
      - 540,075
 
-The setup margin is 12.6 ps smaller than on the base die, and its worst path now starts at a fetch input, whose budget takes 560 ps of the 1,250 ps cycle. Why this input path is slower on the derivative was not traced. Timing is met in every mode at every corner, so nothing was changed for it.
+The setup margin is 12.6 ps smaller than on the base die. On both dies the worst path starts at a fetch input, whose budget takes 560 ps of the 1,250 ps cycle (``fetch_start[7]`` on the base, ``fetch_pc[5]`` here). Why the derivative's input paths are slower was not traced. Timing is met in every mode at every corner, so nothing was changed for it.

@@ -34,4 +34,4 @@ The overflow therefore does not follow from the band heights, the density or the
 Decision
 --------
 
-wide-02's floorplan stays, and none of the three settings was kept. Its detailed routing, started with the 172 edges left, ended with no violation (runs/wide-02.rst). The overflow before detailed routing is listed as a weakness of the level in doc/release.rst.
+wide-02's floorplan stays, and none of the three settings was kept. Its detailed routing, started with the 172 edges left, ended with no violation (runs/wide-02.rst). The overflow before detailed routing is listed as a weakness of the level in the release notes (Rosasite-IFQ release notes, Version 1.3).
