@@ -721,3 +721,48 @@ Power
 The block has one supply pair, VDD and VSS, on an M8 and M9 mesh that the core's bumps feed directly: a 1.6 um strap of each rail every 6 um on both layers, with the pins of the abstract on both. The static drop limit is shared between the levels, and the block's own share is 2.4% of 0.7 V at the workload's power. It is measured with the bumps of the core's plan, on a 50 um grid, VDD and VSS alternating like a checkerboard, the first (VDD) 25 um in from the block's lower left corner, each on a 20 um pad over the M9 straps. A different bump placement at the core must be checked again.
 
 The block draws 66.3 mW at the typical corner on the workload run at 800 MHz (route-07): 44.7 mW in the ten register files, 12.2 mW in combinational logic, 6.8 mW in registers and 2.6 mW in the clock tree, with 1.4 mW of leakage among them. The spare cells draw only their leakage, under 0.1 uW. Each register file draws 4.46 to 4.50 mW by its Liberty view, above the specification's 1.5 mW a queue bank and 0.8 mW a record macro, and the drop is judged at that power: 1.73% on VDD and 1.51% on VSS (route-07). The register files' views are typical-only, so these figures are estimates.
+
+Derivative ifq_wide
+-------------------
+
+``ifq_wide`` is the same block in an outline for a shorter, wider slot: version 1.2's function, synthesized afresh from 1.2's patched sources and laid out anew in a die of 190.08 x 97.20 um (Rosasite-IFQ plan, Derivative ifq_wide). Everything at its ports is 1.2's, so the interface, the registers, the test procedure, the chain and BIST descriptions and the timing budgets above hold for it unchanged. Its cells are placed and routed afresh, so no cell name, place or net of the base layout carries over, and its spare list is its own.
+
+``make LEVEL=wide handoff`` writes its views into ``build/wide/handoff/``, with the same file names and the same cell name ``ifq`` as the base's. A chip that uses both outlines must give one of them another cell name when it reads the views. The views are made as for the base (see Views), from the derivative's own final layout, and the spare list has no spare in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base, version 1.2
+     - ifq_wide
+   * - die
+     - 179.55 x 121.23 um (21,767 um2)
+     - 190.08 x 97.20 um (18,476 um2)
+   * - north pins, M5: ``fetch_*``, ``redirect_valid``, ``clk``, ``rst_n``
+     - 653, x = 2.32 to 177.28 um, every 0.268 um
+     - 653, x = 2.32 to 187.79 um, every 0.284 um
+   * - south pins, M5: ``mop_*``, ``credit_return``
+     - 712, x = 2.27 to 177.28 um, every 0.246 um
+     - 712, x = 2.27 to 187.79 um, every 0.261 um
+   * - west pins, M4: ``ring_*``, ``tap_*``, ``scan_*``
+     - 46, y = 2.46 to 31.07 um, every 0.636 um
+     - 46, y = 2.41 to 25.64 um, every 0.516 um
+   * - supply pin shapes on the M8 and M9 straps (1.6 um every 6 um)
+     - 48 of VDD, 50 of VSS
+     - 46 of VDD, 47 of VSS
+   * - bumps assumed by the drop analysis
+     - eight, from 25 um in on a 50 um checkerboard
+     - eight, VDD at (25, 25), (125, 25), (75, 75), (175, 75), VSS at the other four
+   * - clock insertion, ``clk``, slow and fast corner
+     - 289.2 and 179.2 ps
+     - 282.2 and 168.3 ps
+   * - spare cells
+     - 616 in 44 clusters, 3 taken (doc/spare_cells.csv)
+     - 616 in 44 clusters on 8 x 4 tiles, all free (doc/spare_cells_wide.csv)
+   * - scan chains
+     - 16 of 372 or 373 flops
+     - 16 of 373 flops
+
+Every pin keeps its side and its place in the order along its edge, and only the spacing changes, so a pin is found by its index along the edge in both outlines but not at the same coordinate. The west pins lie below the bank row in both, in the lowest 23.5 um of the derivative's west edge. The block's M8 and M9 straps keep the base's width and pitch, 1.6 um every 6 um, counted from the core's lower-left corner, which lies 2.16 um inside the die in both outlines.
+
+The timing models have the same arcs, with the derivative's own delays. In both outlines the worst setup path at the slow corner starts at a fetch input and ends in the input stage, with 20.0 ps of slack on the derivative (``fetch_pc[5]``) and 32.6 ps on the base (``fetch_start[7]``).
