@@ -45,8 +45,8 @@ set channel $::env(BANK_CHANNEL_UM)
 set pair_width [expr {2 * $bank_width + $channel}]
 set row_width [expr {4 * $pair_width}]
 set row_left [on_grid [expr {($core_left + $core_right - $row_width) / 2}] $grid]
-# The row stands at a share of the core height, or at a height above the
-# core's bottom edge that the level sets from its two bands' loads.
+# The row stands at a share of the core height, or at the height above the
+# core's bottom edge that the level sets.
 if {[info exists ::env(BANK_ROW_OFFSET_UM)]} {
     set row_bottom [on_grid [expr {$core_bottom + $::env(BANK_ROW_OFFSET_UM)}] $grid]
 } else {
