@@ -30,4 +30,5 @@ wide-02,sign-off of ifq_wide (row at a quarter height; mutants and record failed
 wide-03a,global route of ifq_wide (row at 28.08 um),16.4,0.0,20.0,260,,7962.4,
 wide-03b,global route of ifq_wide (density 0.668),14.4,0.0,20.0,280,,7960.4,
 wide-03c,global route of ifq_wide (macro M6 straps halved),13.6,0.0,20.0,295,,7966.9,
+wide-03d,global route of ifq_wide (channels of 18.36 um),14.7,0.0,20.0,376,,8005.8,
 handoff-04,hand-off views of ifq_wide read back,,,,,,,

@@ -27,7 +27,7 @@ The south band gained 40% in height and the placer kept both bands near 51 to 53
        10     .    .    .    .    .    .    .    .    9    5    1    .   19    .    .
         0     .    .    .    .    .    .    .    .    1   13    .    .    3    .    .
 
-What is left lies at the mouths of channels 1 and 2, beside the pin edges of banks 3, 4 and 5, and in the south band below them. The tightest area is (87.8, 21.7) to (90.1, 23.9) um, under the west edge of bank 3, at 109% of what detailed routing can fill. Three changes aimed at it are in runs/wide-03.rst. None removed it, so detailed routing was started with these 172 edges left to it, as the base's was with 92.
+What is left lies at the mouths of channels 1 and 2, beside the pin edges of banks 3, 4 and 5, and in the south band below them. The tightest area is (87.8, 21.7) to (90.1, 23.9) um, under the west edge of bank 3, at 109% of what detailed routing can fill. Four changes aimed at it are in runs/wide-03.rst. None removed it, so detailed routing was started with these 172 edges left to it, as the base's was with 92.
 
 Routing and the final layout
 ----------------------------
