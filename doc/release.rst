@@ -1,6 +1,89 @@
 Rosasite-IFQ release notes
 ==========================
 
+Version 1.3
+-----------
+
+Version 1.3 is commit 619af10. It adds the block's first derivative, ``ifq_wide``: version 1.2's function in a die of 190.08 x 97.20 um (18,476 um2), around a core 16% smaller than the base's, for a shorter, wider slot. The base layout of 1.1 and the ECO of 1.2 are built from unchanged inputs beside it, and their final DEFs in route-09 are byte for byte route-08's. Later commits add only records, documents, tool notes and two comments corrected in the derivative's settings and the macro script.
+
+What changed, and why:
+
+* ``make LEVEL=wide`` builds the derivative in ``build/wide``, from the synthesis of 1.2's patched sources, with ``flow/config_wide.mk`` on top of the base settings. The floorplan, macro and pin scripts take a given die and the bank row's height as settings, and the base's floorplan is byte for byte what it was.
+* The floorplan check reads each level's utilization and shape (46% and 3:2 for the base, 55% and 2:1 for the derivative), checks the bank row at the level's height, and reports the density of the bands north and south of the row (Rosasite-IFQ design review, D1 and D2).
+* The derivative's bank row stands at a quarter of its core height, not at the 19.4 um that the review asked for, because the global router overflowed 1,135 gcell edges in the narrow south band at that height (runs/wide-01.rst and wide-02.rst).
+* ``signoff/ifq_wide.toml`` signs the derivative off with the same locked limits, its own bumps and a die area goal of 18,476 um2. ``make signoff`` builds all three levels and runs the command on each, one after another, and the own checks on each layout.
+* CI places the derivative and runs its early sign-off, its floorplan check, and that check held to the base's targets, which must fail.
+* ``make LEVEL=wide handoff`` writes the derivative's views, and the integration notes give how they differ from the base's at the ports and pins (Rosasite-IFQ integration notes, Derivative ifq_wide).
+
+Status
+~~~~~~
+
+Version 1.3 is not signed off. ``make signoff`` on a clean checkout of the release commit (route-09) gave SIGNOFF OPEN for 1.1's layout with 28 checks passed, for the ECO with 30 and for the derivative with 29, the mutant bar open in each and the record check having only written the derivative's figures. Every project script passed on the three layouts. The release run of the derivative on the same build (release-04) gave SIGNOFF FAIL on the mutant bar alone, with 30 checks passed, the record check among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - ifq_wide (route-09)
+     - base, ECO of 1.2 (route-09)
+   * - setup slack, slow corner, func, capture and bist
+     - 0
+     - +20.0 ps
+     - +32.6 ps
+   * - hold slack, fast corner, all modes
+     - 0
+     - +14.6 ps
+     - +11.8 ps
+   * - clock insertion and skew, func and capture, slow corner
+     - 350 and 80 ps
+     - 282.2 and 26.0 ps
+     - 289.2 and 34.1 ps
+   * - static drop, VDD and VSS
+     - 2.4%
+     - 1.64% and 1.68%
+     - 1.73% and 1.51%
+   * - SLVT share
+     - 35%
+     - 7.7% of 62,840 cells
+     - 8.3% of 62,074 cells
+   * - die area
+     - 18,476 um2 (derivative)
+     - 18,476 um2
+     - 21,767 um2
+   * - utilization at the floorplan
+     - 55% (derivative), 46% (base)
+     - 54.56%
+     - 46.08%
+   * - gcell edges over capacity at global route, first pass and after repair
+     -
+     - 315 and 172
+     - 150 and 92
+   * - mutants, all and control
+     - 26 of 30 and 14 of 20
+     - 25 of 30 (open) and 18 of 20
+     - 25 of 30 (open) and 18 of 20
+   * - power at the workload
+     -
+     - 66.3 mW
+     - 66.3 mW
+
+Open items
+~~~~~~~~~~
+
+* ``ifq:mutants``, ``ifq_eco:mutants`` and ``ifq_wide:mutants``: 25 of 30 drawn mutants caught, against a bar of 26, with the same five survivors at every level. The reasons start with ``tool:``, for the cause given under version 1.2.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of 1.2 below still hold, for the derivative too. In addition:
+
+* The derivative's global route left 172 gcell edges over capacity after repair, at the mouths of the centre channels of the bank row, where the banks' read data leave and their write data enter. Detailed routing was started with them and ended with no violation. Four changes of floorplan, density, grid and channel width moved them without removing them (runs/wide-03.rst).
+* The derivative's setup margin is 12.6 ps below the base's, on a fetch input path as on the base. Why its input paths are slower was not traced.
+* The tree builder put the derivative's first branch buffer in channel 1, west of the centre bank, rather than north of the row as the review proposed. Insertion and skew are within their limits with margin.
+* The derivative's views carry the cell name ``ifq``, as the base's do.
+* The derivative's timing models give ``tap_trst_n`` recovery and removal values about 90 and 60 ps apart from the base's. Flat timing of the derivative agrees with its models (runs/handoff-04.rst), and the cause of the difference from the base was not traced.
+
 Version 1.2
 -----------
 

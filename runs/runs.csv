@@ -32,3 +32,5 @@ wide-03b,global route of ifq_wide (density 0.668),14.4,0.0,20.0,280,,7960.4,
 wide-03c,global route of ifq_wide (macro M6 straps halved),13.6,0.0,20.0,295,,7966.9,
 wide-03d,global route of ifq_wide (channels of 18.36 um),14.7,0.0,20.0,376,,8005.8,
 handoff-04,hand-off views of ifq_wide read back,,,,,,,
+route-09,make signoff of 1.3 (three levels open on mutants; figures of ifq_wide),20.0,0.0,14.6,315,0,7971.5,62840
+release-04,release run of ifq_wide (failed on mutants),20.0,0.0,14.6,315,0,7971.5,62840

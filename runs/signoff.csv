@@ -39,3 +39,23 @@ ifq_eco,setup_slack_ns,0.032642
 ifq_eco,synth_cells,52227
 ifq_eco,timed_endpoints,54303
 ifq_eco,wire_length_um,554862
+ifq_wide,bench_fetch_to_decode_cycles,7
+ifq_wide,bench_ipc_branchy,7.962
+ifq_wide,bench_ipc_credits32,8.08
+ifq_wide,bench_ipc_loop,8
+ifq_wide,bench_ipc_straight,8.092
+ifq_wide,bench_steady_end_ns,1632
+ifq_wide,bench_steady_start_ns,102
+ifq_wide,cell_area_um2,7971.5
+ifq_wide,core_area_um2,17253.4
+ifq_wide,die_area_um2,18475.8
+ifq_wide,excepted_endpoints,1562
+ifq_wide,exceptions,21
+ifq_wide,hold_slack_ns,0.014645
+ifq_wide,max_delays_ns,11.25
+ifq_wide,period_ns,1.25
+ifq_wide,power_mw,66.3112
+ifq_wide,setup_slack_ns,0.019953
+ifq_wide,synth_cells,52227
+ifq_wide,timed_endpoints,54307
+ifq_wide,wire_length_um,540075
