@@ -1,8 +1,13 @@
 # Clocks and the electrical setting of the ports, in ps and fF
 
 # Core clock
-# The tester shifts the chains at 100 MHz, so clk runs at the ring clock's rate in shift.
-set clk_period 1250
+# 800 MHz, unless a speed grade's SDC sets ifq_clk_period first (Rosasite-IFQ
+# plan, Speed grade ifq_900). The tester shifts the chains at 100 MHz, so clk
+# runs at the ring clock's rate in shift.
+if {![info exists ifq_clk_period]} {
+    set ifq_clk_period 1250
+}
+set clk_period $ifq_clk_period
 if {$ifq_mode eq "shift"} {
     set clk_period 10000
 }
