@@ -1,4 +1,4 @@
-# Synthesis of ifq for the slow corner, run as: gatesyn tools/synth.tcl OUT_DIR SDC THREADS RTL_FILES...
+# Synthesis of ifq for the slow corner, run as: [SYNTH_EFFORT=E] gatesyn tools/synth.tcl OUT_DIR SDC THREADS RTL_FILES...
 
 lassign $argv out_dir sdc_file threads
 set rtl_files [lrange $argv 3 end]
@@ -62,7 +62,12 @@ if {[llength $gates]} {
 }
 
 # Build
-synthesize -stages $out_dir/stages
+# The effort is the tool's default unless SYNTH_EFFORT names another.
+if {[info exists ::env(SYNTH_EFFORT)]} {
+    synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+} else {
+    synthesize -stages $out_dir/stages
+}
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt

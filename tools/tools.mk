@@ -20,7 +20,14 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
 	NUM_CORES=$(THREADS) \
 	PNR_SEED=$(LAYOUT_SEED) \
-	CTS_ARGS='$(CLOCK_TREE_ARGS)'
+	CTS_ARGS='$(CLOCK_TREE_ARGS)' \
+	$(LAYOUT_SESSION)
+
+# laypnr's effort and price of speed in area, for a level that sets
+# LAYOUT_EFFORT or LAYOUT_AREA_PER_PERIOD; tools/layout_session.tcl takes
+# the place of the platform's PLATFORM_TCL and sets them in every step.
+LAYOUT_SESSION = $(if $(LAYOUT_EFFORT)$(LAYOUT_AREA_PER_PERIOD),PLATFORM_TCL=$(abspath tools/layout_session.tcl) \
+	$(if $(LAYOUT_EFFORT),LAYOUT_EFFORT=$(LAYOUT_EFFORT)) $(if $(LAYOUT_AREA_PER_PERIOD),LAYOUT_AREA_PER_PERIOD=$(LAYOUT_AREA_PER_PERIOD)))
 
 # laypnr's tree builder trades skew for setup slack unless -max_skew bounds
 # it. The flow's own clock tree options are given again, since CTS_ARGS
