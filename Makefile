@@ -5,9 +5,11 @@ SHELL := /bin/bash
 
 BUILD ?= build
 
-# Level: the base layout (ifq) or the derivative (LEVEL=wide, ifq_wide),
-# each in a build folder of its own. The derivative takes the netlist of
-# version 1.2's patched sources, which the ECO below also builds.
+# Level: the base layout (ifq), the derivative (LEVEL=wide, ifq_wide) or the
+# speed grade (LEVEL=900, ifq_900), each in a build folder of its own. The
+# derivative takes the netlist of version 1.2's patched sources, which the
+# ECO below also builds; the speed grade synthesizes those sources afresh
+# against its own clock.
 LEVEL ?= base
 BASE_RESULTS = $(BUILD)/flow/results/asap7/ifq/base
 ifeq ($(LEVEL),wide)
@@ -15,22 +17,35 @@ LEVEL_BUILD = $(BUILD)/wide
 SYNTH_DIR = $(BUILD)/eco/synth
 FLOW_CONFIG = flow/config_wide.mk
 FLOW_SETTINGS = flow/config.mk flow/config_wide.mk
+else ifeq ($(LEVEL),900)
+LEVEL_BUILD = $(BUILD)/900
+SYNTH_DIR = $(BUILD)/900/synth
+FLOW_CONFIG = flow/config_900.mk
+FLOW_SETTINGS = flow/config.mk flow/config_900.mk
+FLOW_SDC = constraints/ifq_900_flow.sdc
+# Placement and repair work harder and may spend up to 20% of area on 1% of
+# the period (runs/grade-03.rst).
+LAYOUT_EFFORT = high
+LAYOUT_AREA_PER_PERIOD = 20
 else ifeq ($(LEVEL),base)
 LEVEL_BUILD = $(BUILD)
 SYNTH_DIR = $(BUILD)/synth
 FLOW_CONFIG = flow/config.mk
 FLOW_SETTINGS = flow/config.mk
 else
-$(error LEVEL is base or wide)
+$(error LEVEL is base, wide or 900)
 endif
 SYNTH_NETLIST = $(SYNTH_DIR)/ifq.v
+# Sign-off name and sources of the level
+LEVEL_NAME = $(if $(filter wide,$(LEVEL)),ifq_wide,$(if $(filter 900,$(LEVEL)),ifq_900,ifq))
+LEVEL_RTL_FILES = $(if $(filter wide,$(LEVEL)),$(ECO_RTL_FILES),$(if $(filter 900,$(LEVEL)),$(GRADE_RTL_FILES),$(RTL_FILES)))
 FLOW_WORK = $(LEVEL_BUILD)/flow
 FLOW_VARIANT = $(LEVEL)
 RESULTS = $(FLOW_WORK)/results/asap7/ifq/$(FLOW_VARIANT)
 LOGS = $(FLOW_WORK)/logs/asap7/ifq/$(FLOW_VARIANT)
 REPORTS = $(FLOW_WORK)/reports/asap7/ifq/$(FLOW_VARIANT)
 FLOW_SDC ?= constraints/ifq_flow.sdc
-FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/,clocks.tcl ports.tcl crossings.tcl)
+FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(addprefix constraints/,ifq_flow.sdc clocks.tcl ports.tcl crossings.tcl))
 
 include tools/tools.mk
 
@@ -116,7 +131,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(LAYOUT_FLOW) do-gds
 
 # Supply feed points of the drop analysis, one for each bump over the final die
-BUMPS = signoff/$(if $(filter wide,$(LEVEL)),ifq_wide,ifq)_bumps.toml
+BUMPS = signoff/$(LEVEL_NAME)_bumps.toml
 
 bumps: $(BUMPS)
 
@@ -129,20 +144,28 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb flow/export.tcl
 
 ci-flow: $(RESULTS)/3_3_place_gp.def
 
-# Slow-corner timing of the placed design
-timing: $(RESULTS)/3_place.def
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=3_timing > /dev/null
-	cat $(REPORTS)/3_timing.txt
+# Slow-corner timing of the placed design, or of TIMING_STAGE (5_1_grt on its global routes)
+TIMING_STAGE ?= 3_place
+TIMING_NAME = $(firstword $(subst _, ,$(TIMING_STAGE)))_timing
+
+timing: $(RESULTS)/$(TIMING_STAGE).odb
+	TIMING_STAGE=$(TIMING_STAGE) $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=$(TIMING_NAME) > /dev/null
+	cat $(REPORTS)/$(TIMING_NAME).txt
 
 # Equivalence of the last netlist of the CI flow with the RTL, the patched
 # sources' for the derivative
-EQUIVALENCE_RTL = $(if $(filter wide,$(LEVEL)),$(ECO_RTL_FILES),$(RTL_FILES))
+EQUIVALENCE_RTL = $(LEVEL_RTL_FILES)
 
 equivalence: $(RESULTS)/3_3_place_gp.def
 	$(call prove_equivalence,$(RESULTS)/3_3_place_gp.v,$(LEVEL_BUILD)/equivalence)
 
 # Floorplan and scan targets, at the floorplan and after detailed placement
 CHECK_FLOORPLAN = $(LAYOUT_TCL) scripts/check_floorplan.tcl
+
+# The check at the floorplan alone, for a level that CI does not place
+.PHONY: check-floorplan-early
+check-floorplan-early: $(RESULTS)/2_floorplan.def
+	CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_STAGE=floorplan SETTINGS="$(FLOW_SETTINGS)" $(CHECK_FLOORPLAN)
 
 check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 	CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_STAGE=floorplan SETTINGS="$(FLOW_SETTINGS)" $(CHECK_FLOORPLAN)
@@ -245,6 +268,40 @@ $(ECO_SPARE_LIST): $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_1_fill.odb script
 	mkdir -p $(@D)
 	python3 scripts/spare_list.py $< $@ --use $(ECO_SPARE_USE)
 
+# Speed grade ifq_900
+# Version 1.2's patched sources are copied into the grade's folder and
+# synthesized for the grade's clock. The grade's design description gives
+# the bench that clock's period.
+GRADE_BUILD = $(BUILD)/900
+GRADE_SOURCES = $(GRADE_BUILD)/src
+GRADE_RTL_FILES = $(addprefix $(GRADE_SOURCES)/,$(RTL_FILES))
+GRADE_NETLIST = $(GRADE_BUILD)/synth/ifq.v
+GRADE_SYNTH_SDC = constraints/ifq_900_synth.sdc
+GRADE_SDC_FILES = $(addprefix constraints/,ifq_900_synth.sdc ifq_flow.sdc clocks.tcl ports.tcl crossings.tcl)
+GRADE_PERIOD_NS = 1.111
+# Synthesis builds the grade at high effort, against a period 10% under the
+# grade's (constraints/ifq_900_synth.sdc).
+GRADE_SYNTH_EFFORT = high
+
+.PHONY: grade-sources grade-synth
+grade-sources: $(GRADE_SOURCES)/design.json
+grade-synth: $(GRADE_NETLIST)
+
+$(GRADE_SOURCES)/design.json: design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.sv model/*.v) scripts/eco_design.py
+	rm -rf $(GRADE_SOURCES) && mkdir -p $(GRADE_SOURCES)
+	cp -r rtl tb model $(GRADE_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(GRADE_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(GRADE_SOURCES) --period clk=$(GRADE_PERIOD_NS) > $@
+
+$(GRADE_RTL_FILES): $(GRADE_SOURCES)/design.json
+	@true
+
+$(GRADE_NETLIST): $(GRADE_SOURCES)/design.json $(GRADE_SDC_FILES) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) $(SYNTHESIS) $(@D) $(GRADE_SYNTH_SDC) $(THREADS) $(GRADE_RTL_FILES) \
+		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cat $(@D)/results.txt
+
 # The ECO's bench on the RTL of 1.1 must fail, in the two TAP runs and only
 # on the IDCODE value and the window_stalls count.
 ECO_BENCH_ON_BASE = $(ECO_BUILD)/bench_on_base
@@ -317,7 +374,7 @@ scan-sim: $(CHECK_RESULTS)/$(SCAN_STAGE).def $(CELL_MODELS)
 # taken out must fail.
 XCHECK_STAGE ?= 3_place
 XCHECK ?= $(LEVEL_BUILD)/xcheck
-XCHECK_RTL ?= $(if $(filter wide,$(LEVEL)),$(ECO_RTL_FILES),$(RTL_FILES))
+XCHECK_RTL ?= $(LEVEL_RTL_FILES)
 XCHECK_BENCH = tests/xcheck/ifq_xcheck_tb.v
 XCHECK_BROKEN = $(XCHECK)/broken
 
@@ -393,12 +450,18 @@ ifeq ($(LEVEL),wide)
 HANDOFF_FINAL = $(RESULTS)/6_final
 HANDOFF_SPARE_USE =
 PICTURE = doc/layout_wide.png
+else ifeq ($(LEVEL),900)
+HANDOFF_FINAL = $(RESULTS)/6_final
+HANDOFF_SPARE_USE =
+PICTURE = doc/layout_900.png
 else
 HANDOFF_FINAL = $(ECO_RESULTS)/6_final
 HANDOFF_SPARE_USE = --use $(ECO_SPARE_USE)
 PICTURE = doc/layout.png
 endif
 HANDOFF_MODES = func shift capture bist
+# The mode SDCs of the level, named by their common start
+HANDOFF_CONSTRAINTS = constraints/$(if $(filter 900,$(LEVEL)),ifq_900,ifq)_
 # The parasitics and the SDC come from OpenROAD, as at sign-off. The layout
 # tool's extraction and timer read setup 6 ps short of it (runs/handoff-02.rst).
 HANDOFF_TCL = openroad -no_splash -no_init -threads $(THREADS) -exit
@@ -410,7 +473,8 @@ handoff: $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).def
 		$(HANDOFF_TCL) flow/handoff_spef.tcl > $(HANDOFF)/spef.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/spef.log; exit 1; }
 	for corner in SS FF; do \
-		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner FINAL_ODB=$(HANDOFF_FINAL).odb FINAL_SPEF=$(HANDOFF)/ifq.spef \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
+			FINAL_ODB=$(HANDOFF_FINAL).odb FINAL_SPEF=$(HANDOFF)/ifq.spef \
 			$(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
 	done
@@ -419,7 +483,8 @@ handoff: $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).def
 	for mode in $(HANDOFF_MODES); do \
 		for corner in SS FF; do \
 			name=$${mode}_$$([ $$corner = SS ] && echo slow || echo fast); \
-			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/constraints/ifq_$$name.sdc \
+			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
+				HANDOFF_SDC=$(HANDOFF)/constraints/ifq_$$name.sdc \
 				FINAL_DEF=$(HANDOFF_FINAL).def HANDOFF_SPEF=$(HANDOFF)/ifq.spef \
 				$(HANDOFF_TCL) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$name.log 2>&1 \
 				|| { tail -20 $(HANDOFF)/sdc_$$name.log; exit 1; }; \
@@ -438,7 +503,8 @@ $(PICTURE): $(HANDOFF_FINAL).def scripts/layout_picture.py
 
 # Sign-off
 # Every level is built from the RTL to GDS: the base layout of 1.1, the
-# ECO's layout of 1.2 on it, and the derivative ifq_wide. The drop analysis
+# ECO's layout of 1.2 on it, the derivative ifq_wide and the speed grade
+# ifq_900. The drop analysis
 # gets the bumps over each final die. Then the sign-off command runs every
 # check in every mode on each, one run after another, since a whole run
 # takes about 30 GB. The own checks run on each final netlist and layout. An
@@ -446,13 +512,24 @@ $(PICTURE): $(HANDOFF_FINAL).def scripts/layout_picture.py
 # open, as the command counts its own pending items. Any other failure fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = ifq ifq_eco ifq_wide
+SIGNOFF_CONFIGS = ifq ifq_eco ifq_wide ifq_900
 WIDE_RESULTS = $(BUILD)/wide/flow/results/asap7/ifq/wide
+GRADE_RESULTS = $(BUILD)/900/flow/results/asap7/ifq/900
 
 # The derivative, built by a make of its own level
 .PHONY: wide-layout
 wide-layout: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory LEVEL=wide final bumps spare-list $(WIDE_RESULTS)/2_floorplan.def $(WIDE_RESULTS)/3_place.def
+
+# The speed grade, built by a make of its own level
+.PHONY: grade-layout
+grade-layout: $(GRADE_NETLIST)
+	$(MAKE) --no-print-directory LEVEL=900 final bumps spare-list $(GRADE_RESULTS)/2_floorplan.def $(GRADE_RESULTS)/3_place.def
+
+# The speed grade gets the same checks as the base layout, with its own
+# sources and targets.
+GRADE_CHECKS = check-floorplan check-final check-clock check-vt scan-sim xcheck
+GRADE_CHECK_SETTINGS = LEVEL=900
 
 # The derivative's layout gets the floorplan check at the floorplan, after
 # placement and on the final DEF, with its own targets, and the chain,
@@ -485,7 +562,7 @@ endif
 endif
 
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef signoff/ifq_bumps.toml $(SPARE_LIST) \
-		$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_NETLIST) $(ECO_SPARE_LIST) wide-layout
+		$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_NETLIST) $(ECO_SPARE_LIST) wide-layout grade-layout
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		echo "== sign-off of $$config"; \
@@ -493,11 +570,12 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef s
 		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $$log 2>&1 || failed=1; \
 		grep -E '^(FAIL|OPEN|SIGNOFF)' $$log || { tail -20 $$log; failed=1; }; \
 	done; \
-	for check in $(OWN_CHECKS) $(addprefix eco:,$(ECO_CHECKS)) $(addprefix wide:,$(WIDE_CHECKS)); do \
+	for check in $(OWN_CHECKS) $(addprefix eco:,$(ECO_CHECKS)) $(addprefix wide:,$(WIDE_CHECKS)) $(addprefix 900:,$(GRADE_CHECKS)); do \
 		echo "== $$check"; \
 		case $$check in \
 			eco:*) settings='$(ECO_CHECK_SETTINGS)';; \
 			wide:*) settings='$(WIDE_CHECK_SETTINGS)';; \
+			900:*) settings='$(GRADE_CHECK_SETTINGS)';; \
 			*) settings=;; \
 		esac; \
 		if eval $(MAKE) --no-print-directory $${check#*:} SCAN_STAGE=6_final XCHECK_STAGE=6_final $$settings; then \

@@ -107,6 +107,30 @@ dict for {inst_name pins} $macros {
     puts [format "Clock tree: %s on %s beside %s, %.1f um away" $inst_name [$feed getName] \
         [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
 }
+# Late capture
+# A level may name registers whose paths from the fetch ports miss by a few
+# picoseconds while what they launch has slack to spare (CLOCK_DELAY, pairs
+# of a register pattern and a buffer). Their clock pins on each leaf net get
+# one such buffer behind the tree, so they capture that much later.
+if {[info exists ::env(CLOCK_DELAY)] && [llength $::env(CLOCK_DELAY)]} {
+    set delayed [dict create]
+    foreach {pattern buffer} $::env(CLOCK_DELAY) {
+        set cells [get_cells -quiet $pattern]
+        if {![llength $cells]} {
+            error "CLOCK_DELAY: no register matches $pattern"
+        }
+        foreach cell $cells {
+            set pin [get_pins -of_objects $cell -filter "name == CLK"]
+            dict lappend delayed [list [get_full_name [get_nets -of_objects $pin]] $buffer] $pin
+        }
+    }
+    dict for {key pins} $delayed {
+        lassign $key net buffer
+        insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clkdelay -net_name clknet_delay
+        puts "Clock tree: [llength $pins] clock pins on $net behind a $buffer"
+    }
+}
+
 global_connect
 detailed_placement
 

@@ -19,7 +19,7 @@ read_spef $::env(FINAL_SPEF)
 
 # Functional constraints without port drivers
 set ::env(IFQ_TIMING_VIEW) 1
-read_sdc constraints/ifq_func.sdc
+read_sdc $::env(HANDOFF_CONSTRAINTS)func.sdc
 set_propagated_clock [all_clocks]
 
 # The model carries the tree's insertion delay, not the source's. Its setup

@@ -28,7 +28,7 @@ read_spef $::env(HANDOFF_SPEF)
 # file. The written SDC names that register's clock pin and needs nothing
 # else to be read.
 set ::clock_tree_built 1
-read_sdc constraints/ifq_$::env(HANDOFF_MODE).sdc
+read_sdc $::env(HANDOFF_CONSTRAINTS)$::env(HANDOFF_MODE).sdc
 
 # Shift enable at the scan flops
 # The kit's ICG model puts a when condition on the falling CLK to GCLK arc and

@@ -2,10 +2,19 @@
 # the fast one for hold, on wires estimated from the placement
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage 3_place
+if {[info exists ::env(TIMING_STAGE)]} {
+    set stage $::env(TIMING_STAGE)
+}
+load_design $stage.odb $stage.sdc
+# A global route's wires come from its guides, which the database keeps.
+if {[string match 5_1_grt* $stage]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
-set report $::env(REPORTS_DIR)/3_timing.txt
+set report $::env(REPORTS_DIR)/[lindex [split $stage _] 0]_timing.txt
 set channel [open $report w]
 puts $channel "== setup, slow corner"
 close $channel
@@ -30,6 +39,34 @@ set channel [open $report a]
 puts $channel "failing ends by unit:"
 dict for {unit count} $counts {
     puts $channel [format "  %-24s %6d" $unit $count]
+}
+close $channel
+
+# Worst setup paths by cone
+# A cone is named by where its paths start (a port group, or a register's
+# unit) and the unit they end in, two levels of the instance path.
+proc cone_part {pin} {
+    if {[$pin is_top_level_port]} {
+        regsub {\[.*} [get_full_name $pin] {} port
+        regsub {_.*} $port {} group
+        return "${group}_*"
+    }
+    return [join [lrange [split [get_full_name [$pin instance]] .] 0 1] .]
+}
+set cones [dict create]
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20000 -endpoint_path_count 1 -slack_max 60] {
+    set cone "[cone_part [$path startpoint]] -> [cone_part [$path endpoint]]"
+    set slack [$path slack]
+    if {![dict exists $cones $cone]} {
+        dict set cones $cone [list $slack 0 [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+    }
+    dict set cones $cone [lreplace [dict get $cones $cone] 1 1 [expr {[lindex [dict get $cones $cone] 1] + 1}]]
+}
+set channel [open $report a]
+puts $channel "worst setup ends by cone, slack under 60 ps (slack ps, ends, worst start and end):"
+dict for {cone entry} $cones {
+    lassign $entry slack ends start end
+    puts $channel [format "  %-44s %8.1f %6d  %s -> %s" $cone [sta::time_sta_ui $slack] $ends $start $end]
 }
 puts $channel "== hold, fast corner"
 close $channel
