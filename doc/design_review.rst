@@ -148,3 +148,33 @@ The plan of the derivative (Rosasite-IFQ plan, Derivative ifq_wide) was reviewed
      - low
      - No script change. The tree builder places its buffers on legal sites by itself: the root buffer stands by the ``clk`` pin and the first branch buffer in channel 1, west of bank 3. The routed tree measures 282.2 ps of insertion and 26.0 ps of skew at the slow corner in func and capture, against limits of 350 and 80 ps.
      - the own clock script on the derivative's routed layout (runs/wide-02.rst)
+
+Review of the speed grade ifq_900
+---------------------------------
+
+The plan of the speed grade (Rosasite-IFQ plan, Speed grade ifq_900) and its limits were reviewed before the grade's first synthesis, by a reviewer who had no part in the plan. The clocks and their modes, the timing table, the power and drop estimates and the area goal were found sound, and three faults were shown. The plan and the limits carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The first limits scaled the port budgets with the clock. With 498 ps for fetch, a fetch path signed off at zero slack has 575 ps inside the block, while the 560 ps that the integration notes promise the core leaves 1111 - 560 - 38 = 513 ps, so it fails by 62 ps. Credits fall 69 ps short, and a ``mop_`` output gives decode 55 ps less than its 500 ps.
+     - high
+     - Every port budget stays at the specification's picoseconds (560, 680, 625 and 500 ps) in the grade's limits, so the block gives up all 139 ps of the shorter cycle.
+     - sign-off timing of ``ifq_900`` in every mode at both corners
+   * - G2
+     - The fetch cone and the head-pointer loop both need about 106 ps at 900 MHz, and the loop cannot take a pipeline stage.
+     - medium
+     - The plan ranks the loop with the fetch cone, and each run records its worst paths by cone.
+     - the first placement of ``ifq_900`` at the slow corner (runs/grade-01.rst)
+   * - G3
+     - The fixed outline and 46% +- 1 cap cells with scan flops at 7,552 um2, against 7,313 um2 at 800 MHz. A synthesis 4% larger reads 47.3% and fails the floorplan check, and a die sized from it breaks the area goal.
+     - medium
+     - The die is fixed at 179.55 x 121.23 um in the grade's settings, the cell area is checked against 7,552 um2 at the first synthesis, and repair reaches for SLVT, which has the same footprint, before upsizing.
+     - the first synthesis of ``ifq_900`` with its area, and the floorplan check on the grade (runs/grade-01.rst)

@@ -419,6 +419,76 @@ Spare cells
 
 The 44 clusters of the base design stand on 8 x 4 tiles of 23.2 x 23.2 um, near the base's 25.0 x 23.4 um, and the derivative's spare list is doc/spare_cells_wide.csv.
 
+Speed grade ifq_900
+-------------------
+
+The block has a faster speed grade for the same slot: the level ``ifq_900``, signed off with ``signoff/ifq_900.toml``. It is version 1.2's function with the core clock at 900 MHz (1,111 ps) in func, capture and bist, in the base outline, so that it drops into the base's place in the core. Shift stays at 100 MHz, the ring at 10 ns and TCK at 40 ns. Its layout settings are ``flow/config_900.mk`` on top of ``flow/config.mk``, and ``make LEVEL=900`` builds it in ``build/900``. The other levels are built from unchanged inputs beside it.
+
+Budgets
+~~~~~~~
+
+Every port budget stays at the specification's picoseconds, because the neighbours' SRAM access and the wires to them do not get shorter at a faster clock (Rosasite-IFQ design review, G1). So the block gives up all 139 ps of the shorter cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 800 MHz
+     - 900 MHz
+   * - fetch inputs to the staging registers
+     - 652 ps
+     - 513 ps
+   * - redirect input to its register
+     - 532 ps
+     - 393 ps
+   * - credit input to its register
+     - 587 ps
+     - 448 ps
+   * - output registers to ``mop_`` and ``fetch_ready``
+     - 712 ps
+     - 573 ps
+   * - register to register
+     - 1,212 ps
+     - 1,073 ps
+
+Each figure is the period less the budget and the 38 ps of setup uncertainty. Insertion delay and skew keep their limits of 350 and 80 ps, because the neighbours share the tree's budget in absolute terms.
+
+Outline
+~~~~~~~
+
+The die is fixed at the base's 179.55 x 121.23 um in the grade's settings, rather than sized from the netlist, and the core, bank row, pins, grid, bumps and spares follow from it as on the base. At 46% +- 1 on the 20,486 um2 core, with 2,077 um2 of macros, the cells with scan flops may take at most 7,552 um2 (G3). The grade's synthesis takes 7,251 um2, 45.5% at the floorplan, which is 62 um2 less than version 1.2 at 800 MHz.
+
+Closing timing
+~~~~~~~~~~~~~~
+
+At 800 MHz the worst path, from a fetch input into the input stage, had 32.6 ps to spare, so the grade needed about 106 ps on the fetch cone. Laid out with the base's settings, the grade missed by 76.9 ps at global route on the fetch cone, 43.1 ps on the compaction behind the staging register and 12.1 ps on the head-pointer loop (runs/grade-01.rst). Three changes closed it without touching the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - worst path at global route
+     - record
+   * - base settings, synthesis at 1,111 ps
+     - -76.9 ps
+     - runs/grade-01.rst
+   * - synthesis against 1,000 ps, at high effort
+     - -31.4 ps
+     - runs/grade-02.rst
+   * - placement and repair at high effort, up to 20% of area for 1% of period
+     - -10.7 ps
+     - runs/grade-03.rst
+   * - room registers and dead counts clocked one buffer late
+     - +3.7 ps
+     - runs/grade-04.rst
+
+Synthesis against a period 10% under the grade's works hardest on the fetch paths, whose 513 ps it sees as 402 ps, and it gave 836 fewer cells for no more area. The repair's higher effort and price made the head-pointer loop and the compaction meet with 30 ps and more, and raised the SLVT share from 8% to 14%, which SLVT's equal footprint allows without growing the area. The last miss was the fetch paths into the window's seven room registers and the staging buffer's dead counts. What those registers launch has 70 ps and more to spare, so after the tree is built their clock pins get one more buffer on each leaf net, a BUFx2 for the one to five room registers on a leaf and the tree's BUFx12f leaf buffer for up to 43 dead counts.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the base's, with those late leaves. It measures 291.3 ps of insertion at ``rest_q[4]`` and 49.3 ps of skew at the slow corner in func and capture, against limits of 350 and 80 ps, over 5,814 register and 20 macro clock pins.
+
 RTL freeze
 ----------
 
