@@ -11,7 +11,9 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_SEED ?= 1
 LAYOUT_TCL = $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's do- targets are steps of one run, so its make runs them in
+# order (-j1) whatever -j the caller's make has.
+LAYOUT_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
