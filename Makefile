@@ -561,8 +561,13 @@ $(error sign-off reads the layout from build/, so make signoff needs BUILD=build
 endif
 endif
 
-signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef signoff/ifq_bumps.toml $(SPARE_LIST) \
+# Every layout that sign-off reads; make -j2 signoff-layouts builds them
+# two at a time.
+.PHONY: signoff-layouts
+signoff-layouts: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef signoff/ifq_bumps.toml $(SPARE_LIST) \
 		$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_NETLIST) $(ECO_SPARE_LIST) wide-layout grade-layout
+
+signoff: signoff-layouts
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		echo "== sign-off of $$config"; \
