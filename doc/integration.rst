@@ -766,3 +766,42 @@ Derivative ifq_wide
 Every pin keeps its side and its place in the order along its edge, and only the spacing changes, so a pin is found by its index along the edge in both outlines but not at the same coordinate. The west pins lie below the bank row in both, in the lowest 23.5 um of the derivative's west edge. The block's M8 and M9 straps keep the base's width and pitch, 1.6 um every 6 um, counted from the core's lower-left corner, which lies 2.16 um inside the die in both outlines.
 
 The timing models have the same arcs, with the derivative's own delays. In both outlines the worst setup path at the slow corner starts at a fetch input and ends in the input stage, with 20.0 ps of slack on the derivative (``fetch_pc[5]``) and 32.6 ps on the base (``fetch_start[7]``).
+
+Speed grade ifq_900
+-------------------
+
+``ifq_900`` is version 1.2's function with ``clk`` at 900 MHz, in the base outline (Rosasite-IFQ plan, Speed grade ifq_900). Everything at its ports is 1.2's, so the interface, the registers, the test procedure, the chain and BIST descriptions hold for it unchanged. Its abstract is the base's byte for byte, so it takes the base's place in the core with the same floorplan, pins, grid and bumps. Its cells are placed and routed afresh, so its spare list is its own (doc/spare_cells_900.csv).
+
+The core must give it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base, version 1.2
+     - ifq_900
+   * - ``clk`` in func, capture and bist
+     - 1,250 ps
+     - 1,111 ps
+   * - ``clk`` in shift, ``ring_clk``, ``tap_tck``
+     - 10, 10 and 40 ns
+     - 10, 10 and 40 ns
+   * - fetch inputs, ``redirect_valid``, ``credit_return``
+     - 560, 680 and 625 ps after the clock
+     - 560, 680 and 625 ps after the clock
+   * - ``mop_*`` and ``fetch_ready``, needed by
+     - 500 ps before the next clock
+     - 500 ps before the next clock
+   * - clock insertion, ``clk``, slow and fast corner
+     - 289.2 and 179.2 ps
+     - 291.3 and 168.6 ps
+   * - power at the workload, typical corner
+     - 66.3 mW at 800 MHz
+     - 74.4 mW at 900 MHz, 50.1 mW of it in the macros
+   * - static drop with the core's bumps
+     - 1.73% VDD, 1.51% VSS
+     - 2.00% VDD, 1.63% VSS
+
+The port budgets are the specification's and do not scale with the clock (Rosasite-IFQ design review, G1), so a core that meets them for the base meets them for the grade. The grade's timing models have the same pins and arcs as the base's, and every setup and clock-to-output figure in them is smaller than the base's but the credit setup, which is larger and still negative. The drop is measured with the base's eight bumps and stays under the 2.4% share. A chip that uses both grades must give one of them another cell name, since both views name it ``ifq``.
+
+``make LEVEL=900 handoff`` writes its views into ``build/900/handoff/`` under the base's file names, and the SDC of each mode at each corner there carries the grade's period.

@@ -467,7 +467,7 @@ At 800 MHz the worst path, from a fetch input into the input stage, had 32.6 ps 
    :header-rows: 1
 
    * - change
-     - worst path at global route
+     - worst path at global route (``make timing``)
      - record
    * - base settings, synthesis at 1,111 ps
      - -76.9 ps

@@ -1,6 +1,82 @@
 Rosasite-IFQ release notes
 ==========================
 
+Version 1.4
+-----------
+
+Version 1.4 adds the block's first faster speed grade, ``ifq_900``: version 1.2's function with the core clock at 900 MHz, in the base outline, so that it drops into the base's slot. The base layout of 1.1, the ECO of 1.2 and ``ifq_wide`` are built from unchanged inputs beside it. Its release is not finished: ``make signoff`` of all four levels on a clean checkout, and the grade's release run on that build, have not been run, so no commit is named as version 1.4 yet.
+
+What changed, and why:
+
+* ``make LEVEL=900`` copies 1.2's patched sources, synthesizes them and lays them out in ``build/900``, in the base's die of 179.55 x 121.23 um fixed in ``flow/config_900.mk``. ``signoff/ifq_900.toml`` signs the grade off against its locked limits, with every port budget at the specification's picoseconds (Rosasite-IFQ design review, G1).
+* The core clock's period is a setting of the constraints, 1,250 ps unless the grade's SDCs set 1,111 ps, so the base's constraints read as before.
+* Synthesis aims at 1,000 ps at high effort, because the first layout lost about 250 ps between the synthesis estimate and the routed fetch paths (runs/grade-01.rst, grade-02.rst). Placement and repair run at high effort and may spend up to 20% of area on 1% of the period (grade-03). The window's room registers and the staging buffer's dead counts, which capture the fetch ports' longest paths, are clocked one buffer late (grade-04). No RTL change was needed.
+* ``make timing`` reports the worst setup paths by cone at placement or, with ``TIMING_STAGE=5_1_grt``, at global route.
+* ``make signoff`` builds and signs off all four levels, and ``make -j2 signoff-layouts`` builds their layouts two at a time. The flow's own make now runs its steps in order under a parallel make.
+* CI synthesizes the grade, runs sign-off's early checks on its netlist and checks its floorplan, and runs the derivative's early sign-off beside the base's steps.
+* ``make LEVEL=900 handoff`` writes the grade's views. Its abstract is the base's byte for byte (runs/handoff-05.rst), and the integration notes give its period, budgets, power and drop (Rosasite-IFQ integration notes, Speed grade ifq_900).
+
+Status
+~~~~~~
+
+The grade is not signed off. Its whole sign-off run (grade-05) gave SIGNOFF FAIL with 29 checks passed, the mutant bar open as on the other levels and the record check failed for want of a recorded run. Every project script passed on its layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - ifq_900 (grade-05)
+   * - setup slack, slow corner, func, capture and bist, at 1,111 ps
+     - 0
+     - +13.7 ps
+   * - hold slack, fast corner, all modes
+     - 0
+     - +13.3 ps
+   * - clock insertion and skew, func and capture, slow corner
+     - 350 and 80 ps
+     - 291.3 and 49.3 ps
+   * - static drop, VDD and VSS, at 900 MHz
+     - 2.4%
+     - 2.00% and 1.63%
+   * - power at the workload
+     -
+     - 74.4 mW
+   * - SLVT share
+     - 35%
+     - 14.1% of 60,702 cells
+   * - cells with scan flops at the floorplan
+     - 7,552 um2 (46% +- 1)
+     - 7,251 um2 (45.5%)
+   * - die area
+     - 21,767 um2
+     - 21,766.8 um2
+   * - gcell edges over capacity at global route, after repair
+     -
+     - 106
+   * - mutants, all and control
+     - 26 of 30 and 14 of 20
+     - 25 of 30 (open) and 18 of 20
+
+Open items
+~~~~~~~~~~
+
+* ``make signoff`` of the four levels on a clean checkout with ``--record``, and ``signoff run signoff/ifq_900.toml --release`` on that build. Together they take about five hours.
+* ``ifq_900:mutants``: the same 25 of 30 as the other levels, with the same five survivors, for the cause given under version 1.2.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of 1.3 still hold, but the derivative's slower input paths are now traced (runs/grade-01.rst): its worst path ends at another register, where the fast-corner hold repair put three buffers on the shared input net and the new synthesis gave deeper logic. In addition:
+
+* The grade meets setup by 13.7 ps, against 32.6 ps on the base, and its last margin comes from clocking 136 registers one buffer late, which raises the skew to 49.3 ps of the 80 allowed, against 34.1 ps on the base and 26.0 ps on the derivative.
+* The drop on VDD is 2.00% at 900 MHz, against 1.73% at 800 MHz, with 0.4 points left under the limit.
+* Global routing left 106 gcell edges over capacity after repair, and detailed routing was started with them, as on the base; it ended with no violation.
+* The grade's timing models read ``fetch_start[2]`` setup 0.44 ps above flat timing at the fast corner, on the safe side.
+* The grade has one scan flop more than the base (5,968 against 5,967), which was not traced.
+* Sign-off's clock checks took 73 minutes on the grade against about 45 on the base. The likely cause, not measured, is that 1,111 ps shares no common period with the ring clock and TCK within the timer's reach.
+* The grade's views carry the cell name ``ifq``, as the base's do.
+
 Version 1.3
 -----------
 

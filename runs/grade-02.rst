@@ -11,7 +11,7 @@ grade-01 lost about 250 ps between the synthesis estimate and the routed fetch p
      - cells
      - cells with scan flops (um2)
      - after the tree (ps)
-     - global route (ps)
+     - global route, the flow's repair (ps)
      - overflow (edges)
    * - grade-01
      - 1,111 ps, high effort

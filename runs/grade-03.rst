@@ -10,7 +10,7 @@ In grade-01 and grade-02b the repair after the tree and after global routing sto
      - netlist
      - layout
      - after the tree (ps)
-     - global route (ps)
+     - global route, the flow's repair (ps)
      - overflow (edges)
    * - grade-01
      - 1,111 ps
@@ -23,7 +23,7 @@ In grade-01 and grade-02b the repair after the tree and after global routing sto
      - high effort, price 20, from global placement on
      - -56.0
      - -42.3
-     -
+     - 112
    * - grade-03b
      - 1,000 ps (grade-02b)
      - high effort, price 20, from global placement on
@@ -35,13 +35,13 @@ In grade-01 and grade-02b the repair after the tree and after global routing sto
      - as grade-03b, tree skew bound 70 ps in place of 50
      - -16.6
      - -8.9
-     -
+     - 110
    * - grade-03d
      - 1,000 ps
      - as grade-03b, at the highest effort
      - -14.8
      - -9.6
-     -
+     - 128
 
 The two changes add up: synthesis took 46 ps and the layout's effort another 20 ps. grade-03b's worst paths at global route:
 

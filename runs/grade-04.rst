@@ -11,23 +11,23 @@ Trials from grade-03b's placement
 
    * - run
      - registers clocked later
-     - global route (ps)
+     - global route, the flow's repair (ps)
      - clock check, func, slow corner
    * - grade-03b
      - none
-     - -10.7
+     - -10.5
      -
    * - grade-04a
      - ``rest_q``, ``ready_q`` behind BUFx2 (RVT)
-     - -3.2
+     - -1.8
      -
    * - grade-04b
      - as grade-04a, and ``dead_q`` behind BUFx2 (RVT)
-     - +0.7
+     - +1.0
      - insertion 358.9 ps, skew 116.8 ps: both fail
    * - grade-04
      - as grade-04a, and ``dead_q`` behind BUFx12f (LVT), the tree's leaf buffer
-     - +3.7
+     - +4.1
      - insertion 291.3 ps, skew 49.3 ps: both pass
 
 The dead counts stand up to 43 on a leaf net. By the kit's tables a BUFx2 driving 43 clock pins takes about 80 ps with a slow edge, and grade-04b, run to its final layout, broke both clock limits with it. The tree's own leaf buffer takes about 33 ps on such a net. grade-04b is a full run from synthesis with the grade's settings, and grade-04 repeats it from the tree on, so their placement differs from grade-03b's.
@@ -35,7 +35,7 @@ The dead counts stand up to 43 on a leaf net. By the kit's tables a BUFx2 drivin
 grade-04 to GDS
 ---------------
 
-``make LEVEL=900 final`` built it from the netlist of constraints/ifq_900_synth.sdc. At the floorplan the cells with scan flops take 7,251.0 um2 (45.53%). Repair met setup at placement (+10.1 ps with ideal clocks), after the tree (+0.8 ps) and at global route (+3.7 ps by the report below), and kept its 20 ps of hold margin, for 2,219 hold buffers after the tree and 644 after global routing. Worst paths by cone at global route:
+``make LEVEL=900 final`` built it from the netlist of constraints/ifq_900_synth.sdc. At the floorplan the cells with scan flops take 7,251.0 um2 (45.53%). Repair met setup at placement (+10.1 ps with ideal clocks), after the tree (+0.8 ps) and at global route (+4.1 ps, and +3.7 ps by the report below), and kept its 20 ps of hold margin, for 2,219 hold buffers after the tree and 644 after global routing. Worst paths by cone at global route:
 
 .. code-block:: text
 

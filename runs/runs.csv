@@ -34,3 +34,16 @@ wide-03d,global route of ifq_wide (channels of 18.36 um),14.7,0.0,20.0,376,,8005
 handoff-04,hand-off views of ifq_wide read back,,,,,,,
 route-09,make signoff of 1.3 (three levels open on mutants; figures of ifq_wide),20.0,0.0,14.6,315,0,7971.5,62840
 release-04,release run of ifq_wide (failed on mutants),20.0,0.0,14.6,315,0,7971.5,62840
+grade-01,global route of ifq_900 (base settings; synthesis at 1111 ps),-76.6,,,107,,,
+grade-02a,global route of ifq_900 (synthesis at maximum effort),-93.2,,,160,,,
+grade-02b,global route of ifq_900 (synthesis against 1000 ps),-30.9,,,129,,,
+grade-02c,global route of ifq_900 (synthesis against 900 ps),-42.8,,,171,,,
+grade-03a,global route of ifq_900 (layout at high effort and price 20; synthesis at 1111 ps),-42.3,,20.0,112,,,
+grade-03b,global route of ifq_900 (synthesis against 1000 ps; layout at high effort and price 20),-10.5,,,145,,8072.4,
+grade-03c,global route of ifq_900 (as grade-03b; tree skew bound 70 ps),-8.9,,,110,,,
+grade-03d,global route of ifq_900 (as grade-03b; highest effort),-9.6,,,128,,,
+grade-04a,global route of ifq_900 (room registers clocked late),-1.8,,,129,,8044.7,
+grade-04b,final layout of ifq_900 (dead counts behind BUFx2; clock limits fail),1.0,,,118,,,
+grade-04,final layout of ifq_900 (dead counts behind the leaf buffer),13.7,0.0,13.3,106,0,8037.0,60702
+grade-05,sign-off of ifq_900 (failed on record; mutants open),13.7,0.0,13.3,106,0,8037.0,60702
+handoff-05,hand-off views of ifq_900 read back,,,,,,,
