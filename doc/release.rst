@@ -73,7 +73,6 @@ Those of 1.3 still hold, but the derivative's slower input paths are now traced 
 * The drop on VDD is 2.00% at 900 MHz, against 1.73% at 800 MHz, with 0.4 points left under the limit.
 * Global routing left 106 gcell edges over capacity after repair, and detailed routing was started with them, as on the base; it ended with no violation.
 * The grade's timing models read ``fetch_start[2]`` setup 0.44 ps above flat timing at the fast corner, on the safe side.
-* The grade has one scan flop more than the base (5,968 against 5,967), which was not traced.
 * Sign-off's clock checks took 73 minutes on the grade against about 45 on the base. The likely cause, not measured, is that 1,111 ps shares no common period with the ring clock and TCK within the timer's reach.
 * The grade's views carry the cell name ``ifq``, as the base's do.
 

@@ -71,6 +71,6 @@ Other views
 * ``ifq.lef`` matches the grade's final DEF: 1,411 signal pins with the DEF's shapes, VDD on 48 and VSS on 50 M8 and M9 shapes, which are all the straps on those layers, and blockages on M1 to M7 and the implant layers alone.
 * The GDS is the flow's final GDS byte for byte, with the one top cell ``ifq`` and the ten macros as empty cells.
 * The timing models match flat timing of the final layout on the 30 port arcs a corner to within 0.39 ps at SS and 0.44 ps at FF with the block's derate. The largest is ``fetch_start[2]`` setup at FF, where the model's table reads 0.44 ps more than flat timing, on the safe side, with or without the derate. Without the derate the models read ``fetch_ready`` 24.4 and 13.8 ps short, as the base's do. ``rst_n`` has only its recovery arc in the models, as on the base.
-* ``ifq.spef`` equals sign-off's extraction at each corner apart from its date, ``spare_cells.csv`` equals doc/spare_cells_900.csv, and ``scan_chains.tsv`` has sixteen chains of 373 flops, one flop more than the base's 5,967, which was not traced.
+* ``ifq.spef`` equals sign-off's extraction at each corner apart from its date, ``spare_cells.csv`` equals doc/spare_cells_900.csv, and ``scan_chains.tsv`` has sixteen chains of 373 flops. That is one flop more than the base's 5,967: ``u_cfg.busy_seen``, the register that 1.2's patched sources add, which the base's ECO built from a spare flop off the chains and a fresh synthesis puts on them, as in the derivative.
 
 Not checked: ``ifq.v`` against the final netlist beyond reading and linking it with the SPEF, the typical corner, for which no views are handed off, and DRC or LVS of the handed-off GDS beyond sign-off's of the same file.
