@@ -484,6 +484,11 @@ At 800 MHz the worst path, from a fetch input into the input stage, had 32.6 ps 
 
 Synthesis against a period 10% under the grade's works hardest on the fetch paths, whose 513 ps it sees as 402 ps, and it gave 836 fewer cells for no more area. The repair's higher effort and price made the head-pointer loop and the compaction meet with 30 ps and more, and raised the SLVT share from 8% to 14%, which SLVT's equal footprint allows without growing the area. The last miss was the fetch paths into the window's seven room registers and the staging buffer's dead counts. What those registers launch has 70 ps and more to spare, so after the tree is built their clock pins get one more buffer on each leaf net, a BUFx2 for the one to five room registers on a leaf and the tree's BUFx12f leaf buffer for up to 43 dead counts.
 
+Power and drop
+~~~~~~~~~~~~~~
+
+Power rises with the clock. At 900 MHz the workload draws 74.4 mW, 50.1 mW of it in the ten macros, against 66.3 and 44.7 mW at 800 MHz, close to the 75 mW that the macros' and the logic's 12.5% rise predicted. The drop on the base's grid and bumps rises with it from 1.73% to 2.00% on VDD and reads 1.63% on VSS, under the 2.4% limit (runs/grade-05.rst). Hold at the fast corner is met by 13.3 ps, with 2,219 hold buffers after the tree and 644 after global routing, against about 2,100 and 440 in the grade's first layout.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -4,7 +4,7 @@ Rosasite-IFQ release notes
 Version 1.4
 -----------
 
-Version 1.4 adds the block's first faster speed grade, ``ifq_900``: version 1.2's function with the core clock at 900 MHz, in the base outline, so that it drops into the base's slot. The base layout of 1.1, the ECO of 1.2 and ``ifq_wide`` are built from unchanged inputs beside it. Its release is not finished: ``make signoff`` of all four levels on a clean checkout, and the grade's release run on that build, have not been run, so no commit is named as version 1.4 yet.
+Version 1.4 adds the block's first faster speed grade, ``ifq_900``: version 1.2's function with the core clock at 900 MHz, in the base outline, so that it drops into the base's slot. The base layout of 1.1, the ECO of 1.2 and ``ifq_wide`` are built from unchanged inputs beside it. A clean checkout of commit 6992fcf built all four layouts with final DEFs equal, byte for byte, to those that route-09 and grade-05 signed off. Its release is not finished: ``make signoff`` of all four levels on a clean checkout, and the grade's release run on that build, have not been run, so no commit is named as version 1.4 yet.
 
 What changed, and why:
 
