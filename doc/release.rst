@@ -51,9 +51,9 @@ The grade is not signed off. Its whole sign-off run (grade-05) gave SIGNOFF FAIL
    * - die area
      - 21,767 um2
      - 21,766.8 um2
-   * - gcell edges over capacity at global route, after repair
+   * - gcell edges over capacity at global route, last pass and after repair
      -
-     - 106
+     - 106 and 59
    * - mutants, all and control
      - 26 of 30 and 14 of 20
      - 25 of 30 (open) and 18 of 20
@@ -71,7 +71,7 @@ Those of 1.3 still hold, but the derivative's slower input paths are now traced 
 
 * The grade meets setup by 13.7 ps, against 32.6 ps on the base, and its last margin comes from clocking 136 registers one buffer late, which raises the skew to 49.3 ps of the 80 allowed, against 34.1 ps on the base and 26.0 ps on the derivative.
 * The drop on VDD is 2.00% at 900 MHz, against 1.73% at 800 MHz, with 0.4 points left under the limit.
-* Global routing left 106 gcell edges over capacity after repair, and detailed routing was started with them, as on the base; it ended with no violation.
+* Global routing left 59 gcell edges over capacity after repair, fewer than the base's 92, and detailed routing was started with them, as on the base; it ended with no violation.
 * The grade's timing models read ``fetch_start[2]`` setup 0.44 ps above flat timing at the fast corner, on the safe side.
 * Sign-off's clock checks took 73 minutes on the grade against about 45 on the base. The likely cause, not measured, is that 1,111 ps shares no common period with the ring clock and TCK within the timer's reach.
 * The grade's views carry the cell name ``ifq``, as the base's do.

@@ -45,19 +45,21 @@ grade-04 to GDS
     u_front.u_input -> u_front.u_window   36.8     41   (compaction)
     u_back.u_dequeue -> u_back.u_dequeue  53.6      1
 
-Global routing left 106 gcell edges over capacity (107 tracks, 100 of them horizontal), against 107 in grade-01 and 150 on the base. They lie in and below the bank row's channels, beside the banks' pin edges (the row spans y = 32.4 to 60.4 um, with channels at x = 36.4, 67.2, 97.9 and 128.6 um), as on the base:
+The global router's last pass left 106 gcell edges over capacity, and the repair steps left 59 (62 tracks, 58 of them horizontal), against 107 in grade-01, and 150 and 92 on the base and 315 and 172 on the derivative. They lie in and below the bank row's channels, beside the banks' pin edges (the row spans y = 32.4 to 60.4 um, with channels at x = 36.4, 67.2, 97.9 and 128.6 um), as on the base:
 
 .. code-block:: text
 
+    59 gcell edges over capacity, 62 tracks (58 horizontal, 4 vertical)
     tracks over capacity in tiles of 10 um; rows from y, columns from x
         y     0   10   20   30   40   50   60   70   80   90  100  110  120
-      100     .    .    .    .    .    .    .    4    1    .    .    .    .
-       90     .    .    .    .    .    .    .    .    .    .    .    .    1
-       50     .    .    .    .    .    3    .    .    1    2    .    .    5
-       40     .    .    .    .    .    3    .    .    8    4    .    1   11
-       30     .    .    .    .    .    7    .    .    7   18    .    2    9
-       20     .    .    .    .    .    .    .    .    7    1    .    4    1
+      100     .    .    .    .    .    .    .    1    .    .    .    .    .
+       50     .    .    .    .    .    .    .    .    .    .    .    .    2
+       40     .    .    .    .    .    5    .    .    4    2    .    .    5
+       30     .    .    .    .    .    4    .    .    3   13    .    .    9
+       20     .    .    .    .    .    .    .    .    3    .    .    3    1
         0     .    .    .    .    .    .    .    .    7    .    .    .    .
+
+This is the channel-mouth overflow of the derivative (runs/wide-03.rst) in the base's floorplan, where the channels are as wide and the bands taller. It was already below the base's after repair, so no change was aimed at it, and detailed routing was started with these 59 edges left to it.
 
 The detailed router ended with 0 violations, and antenna repair found nothing. The final layout has 60,702 cells, 704 of them spares and their ties, 14.1% of them SLVT.
 
