@@ -567,6 +567,11 @@ endif
 signoff-layouts: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef signoff/ifq_bumps.toml $(SPARE_LIST) \
 		$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_NETLIST) $(ECO_SPARE_LIST) wide-layout grade-layout
 
+# The own checks' make is named through CHECK_MAKE, not make's own variable,
+# so that a dry run (make -n signoff) prints this recipe instead of running
+# the sign-off command, which it would do for a line that names make's own.
+CHECK_MAKE = $(MAKE)
+
 signoff: signoff-layouts
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -583,7 +588,7 @@ signoff: signoff-layouts
 			900:*) settings='$(GRADE_CHECK_SETTINGS)';; \
 			*) settings=;; \
 		esac; \
-		if eval $(MAKE) --no-print-directory $${check#*:} SCAN_STAGE=6_final XCHECK_STAGE=6_final $$settings; then \
+		if eval $(CHECK_MAKE) --no-print-directory $${check#*:} SCAN_STAGE=6_final XCHECK_STAGE=6_final $$settings; then \
 			echo "passed: $$check"; \
 		elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
 			echo "open: $$check"; \
