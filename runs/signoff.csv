@@ -19,6 +19,26 @@ ifq,setup_slack_ns,0.03262
 ifq,synth_cells,52383
 ifq,timed_endpoints,54299
 ifq,wire_length_um,554726
+ifq_900,bench_fetch_to_decode_cycles,7
+ifq_900,bench_ipc_branchy,7.959
+ifq_900,bench_ipc_credits32,8.09
+ifq_900,bench_ipc_loop,8
+ifq_900,bench_ipc_straight,8.083
+ifq_900,bench_steady_end_ns,1456
+ifq_900,bench_steady_start_ns,95
+ifq_900,cell_area_um2,8037.01
+ifq_900,core_area_um2,20486.1
+ifq_900,die_area_um2,21766.8
+ifq_900,excepted_endpoints,1562
+ifq_900,exceptions,21
+ifq_900,hold_slack_ns,0.013273
+ifq_900,max_delays_ns,11.111
+ifq_900,period_ns,1.111
+ifq_900,power_mw,74.3504
+ifq_900,setup_slack_ns,0.013655
+ifq_900,synth_cells,50950
+ifq_900,timed_endpoints,54307
+ifq_900,wire_length_um,536281
 ifq_eco,bench_fetch_to_decode_cycles,7
 ifq_eco,bench_ipc_branchy,7.962
 ifq_eco,bench_ipc_credits32,8.08
