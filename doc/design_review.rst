@@ -167,7 +167,7 @@ The plan of the speed grade (Rosasite-IFQ plan, Speed grade ifq_900) and its lim
      - The first limits scaled the port budgets with the clock. With 498 ps for fetch, a fetch path signed off at zero slack has 575 ps inside the block, while the 560 ps that the integration notes promise the core leaves 1111 - 560 - 38 = 513 ps, so it fails by 62 ps. Credits fall 69 ps short, and a ``mop_`` output gives decode 55 ps less than its 500 ps.
      - high
      - Every port budget stays at the specification's picoseconds (560, 680, 625 and 500 ps) in the grade's limits, so the block gives up all 139 ps of the shorter cycle.
-     - sign-off timing of ``ifq_900`` in every mode at both corners (runs/grade-05.rst)
+     - sign-off timing of ``ifq_900`` in every mode at both corners (runs/grade-05.rst, and runs/route-10.rst on the release commit)
    * - G2
      - The fetch cone and the head-pointer loop both need about 106 ps at 900 MHz, and the loop cannot take a pipeline stage.
      - medium

@@ -4,7 +4,7 @@ Rosasite-IFQ release notes
 Version 1.4
 -----------
 
-Version 1.4 adds the block's first faster speed grade, ``ifq_900``: version 1.2's function with the core clock at 900 MHz, in the base outline, so that it drops into the base's slot. The base layout of 1.1, the ECO of 1.2 and ``ifq_wide`` are built from unchanged inputs beside it. A clean checkout of commit 6992fcf built all four layouts with final DEFs equal, byte for byte, to those that route-09 and grade-05 signed off. Its release is not finished: ``make signoff`` of all four levels on a clean checkout, and the grade's release run on that build, have not been run, so no commit is named as version 1.4 yet.
+Version 1.4 is commit 3a2df06. It adds the block's first faster speed grade, ``ifq_900``: version 1.2's function with the core clock at 900 MHz, in the base outline, so that it drops into the base's slot. The base layout of 1.1, the ECO of 1.2 and ``ifq_wide`` are built from unchanged inputs beside it. ``make signoff`` on a clean checkout of the release commit (route-10) built all four layouts from an empty build folder, and their figures equal, to the last digit, those that route-09 and grade-05 gave. Later commits add only records and documents.
 
 What changed, and why:
 
@@ -12,21 +12,21 @@ What changed, and why:
 * The core clock's period is a setting of the constraints, 1,250 ps unless the grade's SDCs set 1,111 ps, so the base's constraints read as before.
 * Synthesis aims at 1,000 ps at high effort, because the first layout lost about 250 ps between the synthesis estimate and the routed fetch paths (runs/grade-01.rst, grade-02.rst). Placement and repair run at high effort and may spend up to 20% of area on 1% of the period (grade-03). The window's room registers and the staging buffer's dead counts, which capture the fetch ports' longest paths, are clocked one buffer late (grade-04). No RTL change was needed.
 * ``make timing`` reports the worst setup paths by cone at placement or, with ``TIMING_STAGE=5_1_grt``, at global route.
-* ``make signoff`` builds and signs off all four levels, and ``make -j2 signoff-layouts`` builds their layouts two at a time. The flow's own make now runs its steps in order under a parallel make.
+* ``make signoff`` builds and signs off all four levels, and ``make -j2 signoff-layouts`` builds their layouts two at a time. The flow's own make now runs its steps in order under a parallel make. A dry run, ``make -n signoff``, prints the sign-off recipe: before the release commit it ran the sign-off command itself, because the recipe's own checks named make's own variable.
 * CI synthesizes the grade, runs sign-off's early checks on its netlist and checks its floorplan, and runs the derivative's early sign-off beside the base's steps.
 * ``make LEVEL=900 handoff`` writes the grade's views. Its abstract is the base's byte for byte (runs/handoff-05.rst), and the integration notes give its period, budgets, power and drop (Rosasite-IFQ integration notes, Speed grade ifq_900).
 
 Status
 ~~~~~~
 
-The grade is not signed off. Its whole sign-off run (grade-05) gave SIGNOFF FAIL with 29 checks passed, the mutant bar open as on the other levels and the record check failed for want of a recorded run. Every project script passed on its layout.
+Version 1.4 is not signed off. ``make signoff`` on a clean checkout of the release commit (route-10) gave SIGNOFF OPEN on all four levels, with only the mutant bar open: 28 checks passed on 1.1's layout, 30 on the ECO, 29 on the derivative and 29 on the speed grade. Every project script passed on the four layouts. The release run of the speed grade on the same build (release-05) gave SIGNOFF FAIL on the mutant bar alone, with 30 checks passed, the record check among them.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - ifq_900 (grade-05)
+     - ifq_900 (route-10)
    * - setup slack, slow corner, func, capture and bist, at 1,111 ps
      - 0
      - +13.7 ps
@@ -45,13 +45,13 @@ The grade is not signed off. Its whole sign-off run (grade-05) gave SIGNOFF FAIL
    * - SLVT share
      - 35%
      - 14.1% of 60,702 cells
-   * - cells with scan flops at the floorplan
+   * - cells with scan flops at the floorplan (grade-01)
      - 7,552 um2 (46% +- 1)
      - 7,251 um2 (45.5%)
    * - die area
      - 21,767 um2
      - 21,766.8 um2
-   * - gcell edges over capacity at global route, last pass and after repair
+   * - gcell edges over capacity at global route, last pass and after repair (grade-04)
      -
      - 106 and 59
    * - mutants, all and control
@@ -61,8 +61,7 @@ The grade is not signed off. Its whole sign-off run (grade-05) gave SIGNOFF FAIL
 Open items
 ~~~~~~~~~~
 
-* ``make signoff`` of the four levels on a clean checkout with ``--record``, and ``signoff run signoff/ifq_900.toml --release`` on that build. Together they take about five hours.
-* ``ifq_900:mutants``: the same 25 of 30 as the other levels, with the same five survivors, for the cause given under version 1.2.
+* ``ifq_900:mutants``, as ``ifq:mutants``, ``ifq_eco:mutants`` and ``ifq_wide:mutants``: the same 25 of 30 with the same five survivors, for the cause given under version 1.2. The command at version 1.6d still stops each survivor's proof at 20 s of CPU.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -73,7 +72,8 @@ Those of 1.3 still hold, but the derivative's slower input paths are now traced 
 * The drop on VDD is 2.00% at 900 MHz, against 1.73% at 800 MHz, with 0.4 points left under the limit.
 * Global routing left 59 gcell edges over capacity after repair, fewer than the base's 92, and detailed routing was started with them, as on the base; it ended with no violation.
 * The grade's timing models read ``fetch_start[2]`` setup 0.44 ps above flat timing at the fast corner, on the safe side.
-* Sign-off's clock checks took 73 minutes on the grade against about 45 on the base. The likely cause, not measured, is that 1,111 ps shares no common period with the ring clock and TCK within the timer's reach.
+* Sign-off's clock checks ended 73 minutes into the grade's run in grade-05 and 62 minutes into it in route-10, against 46 to 54 minutes on the other levels. The likely cause, not measured, is that 1,111 ps shares no common period with the ring clock and TCK within the timer's reach.
+* The builds that route-09 and grade-05 signed off were not kept, so route-10's final DEFs were compared with them by their figures, equal to the last digit, and not byte for byte. route-10 lists their digests for later rebuilds.
 * The grade's views carry the cell name ``ifq``, as the base's do.
 
 Version 1.3

@@ -47,3 +47,5 @@ grade-04b,final layout of ifq_900 (dead counts behind BUFx2; clock limits fail),
 grade-04,final layout of ifq_900 (dead counts behind the leaf buffer),13.7,0.0,13.3,106,0,8037.0,60702
 grade-05,sign-off of ifq_900 (failed on record; mutants open),13.7,0.0,13.3,106,0,8037.0,60702
 handoff-05,hand-off views of ifq_900 read back,,,,,,,
+route-10,make signoff of 1.4 (four levels open on mutants; figures of ifq_900),13.7,0.0,13.3,106,0,8037.0,60702
+release-05,release run of ifq_900 (failed on mutants),13.7,0.0,13.3,106,0,8037.0,60702
