@@ -4,6 +4,12 @@ lassign $argv out_dir sdc_file threads
 set rtl_files [lrange $argv 3 end]
 file mkdir $out_dir
 
+# Queue bank and block record masters of the level, the base's by default
+set macros {fakeregfile_64x64 fakeregfile_32x46}
+if {[info exists ::env(MACRO_MASTERS)]} {
+    set macros $::env(MACRO_MASTERS)
+}
+
 # Libraries
 # The first library sets the units (ps, fF), so the macros' views, in ns and pF, come last.
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -13,16 +19,18 @@ foreach vt {LVT RVT SLVT} {
     }
     read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib] 0]
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+}
 
 set lef_dir $::env(PLATFORM_DIR)/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $lef_dir/fakeregfile_64x64.lef
-read_lef $lef_dir/fakeregfile_32x46.lef
+foreach macro $macros {
+    read_lef $lef_dir/$macro.lef
+}
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Cells kept out
@@ -49,7 +57,7 @@ set_thread_count $threads
 
 # Sources
 # The two models of the macros among the sources give way to their Liberty views.
-read_rtl -top ifq -blackbox fakeregfile_64x64 -blackbox fakeregfile_32x46 $rtl_files
+read_rtl -top ifq {*}[concat {*}[lmap macro $macros {list -blackbox $macro}]] $rtl_files
 set_keep_hierarchy -all -across
 
 # Constraints

@@ -44,7 +44,7 @@ CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(CLOCK_T
 # runs in the real folder with the inputs one folder down.
 EQUIVALENCE_LIBS = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*))) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+	$(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
 # The scan chains drive scan_out only in the netlist. gatesyn takes the port
 # off the reference, and the lines below turn it into a wire in a copy of
 # the netlist.
@@ -57,7 +57,7 @@ define prove_equivalence
 	rm -rf $$dir && mkdir -p $$dir/in && \
 	perl -0p -e '$(SCAN_PORT_REMOVAL)' $(1) > $$dir/in/netlist.v && \
 	cp -r $(SYNTH_DIR)/stages $$dir/in/stages && \
-	gatesyn ref --top ifq --threads $(THREADS) --blackbox fakeregfile_64x64 --blackbox fakeregfile_32x46 --remove-port scan_out \
+	gatesyn ref --top ifq --threads $(THREADS) $(addprefix --blackbox ,$(MACRO_MASTERS)) --remove-port scan_out \
 		$(addprefix --lib ,$(EQUIVALENCE_LIBS)) --findings $$dir/in/findings.txt \
 		-o $$dir/in/reference.v $(EQUIVALENCE_RTL) > $$dir/reference.log 2>&1 && \
 	sed -e 's|@LIBS@|$(subst $(empty) ,$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|' \
