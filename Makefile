@@ -5,11 +5,12 @@ SHELL := /bin/bash
 
 BUILD ?= build
 
-# Level: the base layout (ifq), the derivative (LEVEL=wide, ifq_wide) or the
-# speed grade (LEVEL=900, ifq_900), each in a build folder of its own. The
-# derivative takes the netlist of version 1.2's patched sources, which the
-# ECO below also builds; the speed grade synthesizes those sources afresh
-# against its own clock.
+# Level: the base layout (ifq), the derivative (LEVEL=wide, ifq_wide), the
+# speed grade (LEVEL=900, ifq_900) or the deep derivative (LEVEL=deep,
+# ifq_deep), each in a build folder of its own. The derivative ifq_wide takes
+# the netlist of version 1.2's patched sources, which the ECO below also
+# builds; the speed grade synthesizes those sources afresh against its own
+# clock, and ifq_deep synthesizes them with the deeper queue's patch.
 LEVEL ?= base
 BASE_RESULTS = $(BUILD)/flow/results/asap7/ifq/base
 ifeq ($(LEVEL),wide)
@@ -27,18 +28,23 @@ FLOW_SDC = constraints/ifq_900_flow.sdc
 # the period (runs/grade-03.rst).
 LAYOUT_EFFORT = high
 LAYOUT_AREA_PER_PERIOD = 20
+else ifeq ($(LEVEL),deep)
+LEVEL_BUILD = $(BUILD)/deep
+SYNTH_DIR = $(BUILD)/deep/synth
+FLOW_CONFIG = flow/config_deep.mk
+FLOW_SETTINGS = flow/config.mk flow/config_deep.mk
 else ifeq ($(LEVEL),base)
 LEVEL_BUILD = $(BUILD)
 SYNTH_DIR = $(BUILD)/synth
 FLOW_CONFIG = flow/config.mk
 FLOW_SETTINGS = flow/config.mk
 else
-$(error LEVEL is base, wide or 900)
+$(error LEVEL is base, wide, 900 or deep)
 endif
 SYNTH_NETLIST = $(SYNTH_DIR)/ifq.v
 # Sign-off name and sources of the level
-LEVEL_NAME = $(if $(filter wide,$(LEVEL)),ifq_wide,$(if $(filter 900,$(LEVEL)),ifq_900,ifq))
-LEVEL_RTL_FILES = $(if $(filter wide,$(LEVEL)),$(ECO_RTL_FILES),$(if $(filter 900,$(LEVEL)),$(GRADE_RTL_FILES),$(RTL_FILES)))
+LEVEL_NAME = $(if $(filter base,$(LEVEL)),ifq,ifq_$(LEVEL))
+LEVEL_RTL_FILES = $(if $(filter wide,$(LEVEL)),$(ECO_RTL_FILES),$(if $(filter 900,$(LEVEL)),$(GRADE_RTL_FILES),$(if $(filter deep,$(LEVEL)),$(DEEP_RTL_FILES),$(RTL_FILES))))
 FLOW_WORK = $(LEVEL_BUILD)/flow
 FLOW_VARIANT = $(LEVEL)
 RESULTS = $(FLOW_WORK)/results/asap7/ifq/$(FLOW_VARIANT)
@@ -46,6 +52,13 @@ LOGS = $(FLOW_WORK)/logs/asap7/ifq/$(FLOW_VARIANT)
 REPORTS = $(FLOW_WORK)/reports/asap7/ifq/$(FLOW_VARIANT)
 FLOW_SDC ?= constraints/ifq_flow.sdc
 FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(addprefix constraints/,ifq_flow.sdc clocks.tcl ports.tcl crossings.tcl))
+
+# Queue bank and block record masters of the level, as its layout settings
+# name them, for the scripts that run outside the flow
+layout_setting = $(lastword $(shell sed -n -E 's/^(export +)?$(1) *[:?]?= *//p' $(FLOW_SETTINGS)))
+BANK_MASTER := $(call layout_setting,BANK_MASTER)
+RECORD_MASTER := $(call layout_setting,RECORD_MASTER)
+export MACRO_MASTERS = $(BANK_MASTER) $(RECORD_MASTER)
 
 include tools/tools.mk
 
@@ -302,6 +315,49 @@ $(GRADE_NETLIST): $(GRADE_SOURCES)/design.json $(GRADE_SDC_FILES) tools/synth.tc
 		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/results.txt
 
+# Derivative ifq_deep
+# Version 1.2's patched sources get the deeper queue's patch, and their bench
+# and model get the derivative's, in a copy of their own. The copy's
+# register-file models replace the base's.
+DEEP_BUILD = $(BUILD)/deep
+DEEP_SOURCES = $(DEEP_BUILD)/src
+DEEP_PATCHES = $(ECO_PATCHES) eco/deep_rtl.patch eco/deep_bench.patch
+DEEP_RTL_FILES = $(addprefix $(DEEP_SOURCES)/,$(RTL_FILES))
+DEEP_MACROS = fakeregfile_128x64 fakeregfile_64x64
+DEEP_MACRO_MODELS = $(foreach macro,$(DEEP_MACROS),model/$(macro).v)
+DEEP_TESTS = fill_queue wrap_tags redirect_full
+DEEP_BENCH_RUNS = workload branchy latency redirect credits reset_core reset_ring reset_tap rvc fusion tap_bist ring $(DEEP_TESTS)
+
+DEEP_NETLIST = $(DEEP_BUILD)/synth/ifq.v
+
+.PHONY: deep-sources deep-bench deep-synth
+deep-sources: $(DEEP_SOURCES)/design.json
+deep-synth: $(DEEP_NETLIST)
+
+$(DEEP_SOURCES)/design.json: design.json $(DEEP_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.sv model/*.v) scripts/eco_design.py
+	rm -rf $(DEEP_SOURCES) && mkdir -p $(DEEP_SOURCES)
+	cp -r rtl tb model $(DEEP_SOURCES)/
+	for patch in $(DEEP_PATCHES); do patch -s -p1 -d $(DEEP_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(DEEP_SOURCES) \
+		$(foreach macro,$(DEEP_MACROS),--macro $(macro)=$(DEEP_SOURCES)/model/$(macro).v) \
+		$(addprefix --test ,$(DEEP_TESTS)) > $@
+
+$(DEEP_RTL_FILES): $(DEEP_SOURCES)/design.json
+	@true
+
+$(DEEP_NETLIST): $(DEEP_SOURCES)/design.json $(FLOW_SDC_FILES) tools/synth.tcl
+	mkdir -p $(@D)
+	MACRO_MASTERS="$(DEEP_MACROS)" $(SYNTHESIS) $(@D) $(FLOW_SDC) $(THREADS) $(DEEP_RTL_FILES) \
+		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cat $(@D)/results.txt
+
+# The derivative's bench on its own sources, every run or those in RUNS
+deep-bench: $(DEEP_SOURCES)/design.json
+	mkdir -p $(DEEP_SOURCES)/tests
+	cp tests/run_bench.sh $(DEEP_SOURCES)/tests/
+	BUILD_DIR=$(abspath $(DEEP_BUILD))/work-tb MACRO_MODELS="$(DEEP_MACRO_MODELS)" BENCH_RUNS="$(DEEP_BENCH_RUNS)" \
+		$(DEEP_SOURCES)/tests/run_bench.sh $(RUNS)
+
 # The ECO's bench on the RTL of 1.1 must fail, in the two TAP runs and only
 # on the IDCODE value and the window_stalls count.
 ECO_BENCH_ON_BASE = $(ECO_BUILD)/bench_on_base
@@ -334,7 +390,8 @@ mutant-proofs:
 # in name alone, so they get renamed copies.
 KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 CELL_MODELS = $(KIT_CELL_MODELS) $(BUILD)/cells/cells_L.v $(BUILD)/cells/cells_SL.v
-MACRO_MODELS = model/fakeregfile_64x64.v model/fakeregfile_32x46.v
+MACRO_MODEL_DIR = $(if $(filter deep,$(LEVEL)),$(DEEP_SOURCES)/model,model)
+MACRO_MODELS = $(foreach master,$(MACRO_MASTERS),$(MACRO_MODEL_DIR)/$(master).v)
 
 $(BUILD)/cells/cells_%.v: $(KIT_CELL_MODELS)
 	mkdir -p $(@D)
@@ -454,6 +511,10 @@ else ifeq ($(LEVEL),900)
 HANDOFF_FINAL = $(RESULTS)/6_final
 HANDOFF_SPARE_USE =
 PICTURE = doc/layout_900.png
+else ifeq ($(LEVEL),deep)
+HANDOFF_FINAL = $(RESULTS)/6_final
+HANDOFF_SPARE_USE =
+PICTURE = doc/layout_deep.png
 else
 HANDOFF_FINAL = $(ECO_RESULTS)/6_final
 HANDOFF_SPARE_USE = --use $(ECO_SPARE_USE)
@@ -499,7 +560,8 @@ handoff: $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).def
 picture: $(PICTURE)
 
 $(PICTURE): $(HANDOFF_FINAL).def scripts/layout_picture.py
-	klayout -zz -rd layout_def=$< -rd png=$(abspath $@) -rd lef_dir=$(PLATFORM_DIR)/lef -r scripts/layout_picture.py
+	klayout -zz -rd layout_def=$< -rd png=$(abspath $@) -rd lef_dir=$(PLATFORM_DIR)/lef -rd macros="$(MACRO_MASTERS)" \
+		-r scripts/layout_picture.py
 
 # Sign-off
 # Every level is built from the RTL to GDS: the base layout of 1.1, the

@@ -482,3 +482,55 @@ Requests that meet
      - update only
    * - a ring update within six ``clk`` cycles of a core reset release
      - the new configuration is loaded, but the credit count may have been set from a mix of old and new ``init_credits`` bits, so software must not update the ring then
+
+Derivative ifq_deep
+-------------------
+
+The derivative ``ifq_deep`` has the function of version 1.2 with a queue of 1,024 entries and 128 block tags. Its ports, clocks, ring map, TAP instructions and timing at the ports are those given above. Everything above holds for it, with the changes in this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ``ifq_deep``
+   * - queue entries
+     - 512
+     - 1,024
+   * - queue bank of entry e
+     - e mod 8, row e div 8 (0 to 63)
+     - e mod 8, row e div 8 (0 to 127)
+   * - block tags
+     - 0 to 63
+     - 0 to 127
+   * - record of tag t
+     - macro t mod 2, row t div 2 (0 to 31)
+     - macro t mod 2, row t div 2 (0 to 63)
+   * - ``tag`` field of an entry
+     - bits [53:48]
+     - bits [53:48] hold tag bits 5:0, bit [61] holds tag bit 6
+   * - IDCODE
+     - ``0x21F90001``, part number ``0x1F90``
+     - ``0x21F91001``, part number ``0x1F91``, version 2
+   * - cycles of a BIST run
+     - 644
+     - 1,284
+   * - ring segment, initial credits
+     - 146 bits, 48
+     - 146 bits, 48 (unchanged)
+
+Tags count 0 to 127 and wrap. An entry's bits [63:62] are zero. Tags restart at 0 after a core reset and every redirect, as on the base. ``fetch_ready`` needs at least two free tags, so it is low while more than 126 tags are held.
+
+A record occupies bits [45:0] of its row, PC[38:1] in bits [37:0] and the checkpoint in bits [45:38]. Bits [63:46] are written as zero in mission mode and are never read.
+
+Queue full
+~~~~~~~~~~
+
+The block stops taking instructions from its window when fewer than 24 of the 1,024 entries are known to be free. With decode returning no credit, straight-line code therefore goes on flowing into the queue until more than 992 entries wait there, and the 48 initial credits have been spent on the first 48 entries. ``fetch_ready`` then falls once the window and the staging buffer cannot take the next transfer, and stays low until entries leave the queue. In that state the block holds between 1,041 and 1,176 entries that decode has not returned credits for: the 48 presented, 993 to 1,024 in the queue, up to 24 between the window and the queue, and up to 80 parcels in the window and the staging buffer. Once credits return, every entry is presented in order, exactly once.
+
+A redirect with the queue full acts as every redirect (`Redirect`_): in cycle t+2 nothing is presented and the queue is empty, the credits of every charged entry that was not presented are returned, and ``fetch_ready`` is high again from cycle t+2 on, as after any redirect.
+
+BIST
+~~~~
+
+The engine walks all 128 rows, so the six elements take 10 x 128 = 1,280 cycles and four more check the last reads: ``fetch_ready`` is low for 1,284 consecutive cycles of a run with the core idle, and ``window_stalls`` leaves exactly those cycles out. The queue banks (macros 0 to 7) are tested over all 128 rows. The record macros (8 and 9) have 64 rows and are tested over rows 0 to 63, with all 64 bits written and read, bits [63:46] included.

@@ -19,10 +19,16 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-                    $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
-export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                    $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+# Macros
+# A level names its queue bank and block record masters, by which the macro,
+# hand-off and check scripts find the macros.
+export BANK_MASTER   ?= fakeregfile_64x64
+export RECORD_MASTER ?= fakeregfile_32x46
+
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/$(BANK_MASTER).lef \
+                    $(PLATFORM_DIR)/lef/$(RECORD_MASTER).lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_MASTER).lib \
+                    $(PLATFORM_DIR)/lib/NLDM/$(RECORD_MASTER).lib
 
 export ADDITIONAL_LEFS += $(MACRO_LEFS)
 export ADDITIONAL_LIBS += $(MACRO_LIBS)

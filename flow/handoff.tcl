@@ -12,8 +12,9 @@ foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz 
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${release}
     }
 }
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+foreach master $::env(MACRO_MASTERS) {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
 
 read_spef $::env(FINAL_SPEF)
 

@@ -8,15 +8,17 @@ foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz 
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${release}
     }
 }
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+foreach master $::env(MACRO_MASTERS) {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL SRAM} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeregfile_64x64.lef
-read_lef $platform/lef/fakeregfile_32x46.lef
+foreach master $::env(MACRO_MASTERS) {
+    read_lef $platform/lef/$master.lef
+}
 read_def $::env(FINAL_DEF)
 read_spef $::env(HANDOFF_SPEF)
 

@@ -6,8 +6,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL SRAM} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeregfile_64x64.lef
-read_lef $platform/lef/fakeregfile_32x46.lef
+foreach master $::env(MACRO_MASTERS) {
+    read_lef $platform/lef/$master.lef
+}
 read_def $::env(FINAL_DEF)
 
 # The technology LEF gives the cuts no resistance, so they take the values

@@ -18,8 +18,8 @@ proc macros_of {master_name} {
     return [lsort -dictionary $found]
 }
 
-set banks [macros_of fakeregfile_64x64]
-set records [macros_of fakeregfile_32x46]
+set banks [macros_of $::env(BANK_MASTER)]
+set records [macros_of $::env(RECORD_MASTER)]
 if {[llength $banks] != 8 || [llength $records] != 2} {
     error "expected 8 queue banks and 2 record macros, found [llength $banks] and [llength $records]"
 }

@@ -17,8 +17,9 @@ foreach vt {LVT RVT SLVT} {
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+foreach master $::env(MACRO_MASTERS) {
+    read_liberty $lib_dir/$master.lib
+}
 
 # Layout
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -26,8 +27,9 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $lef_dir/fakeregfile_64x64.lef
-read_lef $lef_dir/fakeregfile_32x46.lef
+foreach master $::env(MACRO_MASTERS) {
+    read_lef $lef_dir/$master.lef
+}
 read_def $::env(CLOCK_DEF)
 
 # A deliberate fault for the check's own test, applied before timing

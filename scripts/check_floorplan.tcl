@@ -29,8 +29,8 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $lef_dir/fakeregfile_64x64.lef
-read_lef $lef_dir/fakeregfile_32x46.lef
+read_lef $lef_dir/$setting(BANK_MASTER).lef
+read_lef $lef_dir/$setting(RECORD_MASTER).lef
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
@@ -46,9 +46,11 @@ set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 set banks {}
 set records {}
 foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
-        fakeregfile_64x64 { lappend banks $inst }
-        fakeregfile_32x46 { lappend records $inst }
+    set master [[$inst getMaster] getName]
+    if {$master eq $setting(BANK_MASTER)} {
+        lappend banks $inst
+    } elseif {$master eq $setting(RECORD_MASTER)} {
+        lappend records $inst
     }
 }
 set by_x {}

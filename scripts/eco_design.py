@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Design description of the ECO's patched sources.
 
-Usage: scripts/eco_design.py design.json SOURCES [--period CLOCK=NS] > SOURCES/design.json
+Usage: scripts/eco_design.py design.json SOURCES [--period CLOCK=NS]
+           [--macro NAME=MODEL ...] [--test NAME ...] > SOURCES/design.json
 
 The RTL, reference model and bench files move to the copy in SOURCES. The
 macros' models and everything else stay as in the base description, but
 for the period and target of a clock port that --period names, which a
-speed grade gives its bench this way.
+speed grade gives its bench this way. A level with other macros lists each
+with --macro, in place of the base's, and --test adds a bench run.
 """
 
 import json
@@ -22,13 +24,24 @@ def moved(path, sources):
 def main():
     args = sys.argv[1:]
     periods = {}
-    while "--period" in args:
-        at = args.index("--period")
-        if at + 1 >= len(args) or "=" not in args[at + 1]:
+    macros = []
+    tests = []
+    while "--period" in args or "--macro" in args or "--test" in args:
+        at = min(args.index(flag) for flag in ("--period", "--macro", "--test") if flag in args)
+        if at + 1 >= len(args):
             sys.exit(__doc__.strip())
-        port, period = args[at + 1].split("=", 1)
-        periods[port] = float(period)
+        flag, value = args[at], args[at + 1]
         del args[at:at + 2]
+        if flag == "--test":
+            tests.append(value)
+            continue
+        if "=" not in value:
+            sys.exit(__doc__.strip())
+        name, setting = value.split("=", 1)
+        if flag == "--period":
+            periods[name] = float(setting)
+        else:
+            macros.append({"name": name, "model": setting})
     if len(args) != 2:
         sys.exit(__doc__.strip())
     base, sources = args[0], args[1].rstrip("/")
@@ -41,6 +54,13 @@ def main():
     design["files"] = [moved(path, sources) for path in design["files"]]
     design["bench"]["files"] = [moved(path, sources) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"], sources)
+    if macros:
+        design["macros"] = macros
+    for test in tests:
+        run = f"+test={test}"
+        if run in design["bench"]["plusargs"]:
+            sys.exit(f"run {test} is already in {base}")
+        design["bench"]["plusargs"].append(run)
     json.dump(design, sys.stdout, indent=2)
     print()
 

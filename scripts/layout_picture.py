@@ -1,5 +1,6 @@
 """Floorplan picture of a placed or routed layout for the README, run as:
-klayout -zz -rd layout_def=LAYOUT.def -rd png=OUT.png -rd lef_dir=LEF_DIR -r scripts/layout_picture.py
+klayout -zz -rd layout_def=LAYOUT.def -rd png=OUT.png -rd lef_dir=LEF_DIR -rd macros="BANK RECORD" \
+    -r scripts/layout_picture.py
 """
 
 import os
@@ -18,13 +19,14 @@ def fail(message):
 
 
 # Inputs
-for argument in ("layout_def", "png", "lef_dir"):
+for argument in ("layout_def", "png", "lef_dir", "macros"):
     if argument not in globals():
         fail(f"missing -rd {argument}=...")
 
 lef_names = ["asap7_tech_1x_201209.lef"]
 lef_names += [f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
-lef_names += ["fakeregfile_64x64.lef", "fakeregfile_32x46.lef"]
+macro_names = tuple(macros.split())
+lef_names += [f"{name}.lef" for name in macro_names]
 lef_files = [os.path.join(lef_dir, name) for name in lef_names]
 for path in [layout_def] + lef_files:
     if not os.path.isfile(path) or not os.access(path, os.R_OK):
@@ -95,7 +97,6 @@ units = [
     ("test", "ring, TAP, BIST", 0xCC79A7),
     ("spare", "spare cells", 0x000000),
 ]
-macro_names = ("fakeregfile_64x64", "fakeregfile_32x46")
 physical_prefixes = ("TAPCELL", "FILLER", "DECAP")
 
 

@@ -2,13 +2,15 @@
 # Build the top-level testbench and run one or more of its runs.
 #   tests/run_bench.sh              every run
 #   tests/run_bench.sh redirect rvc some runs
-# SEED=N adds +seed=N; VERILATOR and BUILD_DIR override the defaults.
+# SEED=N adds +seed=N; VERILATOR, BUILD_DIR, MACRO_MODELS (the macros'
+# models) and BENCH_RUNS (every run) override the defaults.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/work-tb}
 verilator=${VERILATOR:-verilator}
-all_runs="workload branchy latency redirect credits reset_core reset_ring reset_tap rvc fusion tap_bist ring"
+all_runs=${BENCH_RUNS:-workload branchy latency redirect credits reset_core reset_ring reset_tap rvc fusion tap_bist ring}
+macro_models=${MACRO_MODELS:-model/fakeregfile_64x64.v model/fakeregfile_32x46.v}
 runs=${*:-$all_runs}
 
 mkdir -p "$build"
@@ -17,7 +19,7 @@ cd "$root"
 "$verilator" --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module ifq_tb -Mdir "$build/obj" -o ifq_tb \
     model/ifq_model.sv tb/ifq_stim.sv \
-    rtl/*.v model/fakeregfile_64x64.v model/fakeregfile_32x46.v tb/cells/*.v \
+    rtl/*.v $macro_models tb/cells/*.v \
     tb/ifq_tb.sv > "$build/build.log" 2>&1 || {
     tail -40 "$build/build.log"
     echo "build failed, see $build/build.log"
