@@ -345,7 +345,9 @@ $(DEEP_SOURCES)/design.json: design.json $(DEEP_PATCHES) $(RTL_FILES) $(wildcard
 $(DEEP_RTL_FILES): $(DEEP_SOURCES)/design.json
 	@true
 
-$(DEEP_NETLIST): $(DEEP_SOURCES)/design.json $(FLOW_SDC_FILES) tools/synth.tcl
+# The netlist follows the RTL's patches alone, so that a change of the
+# derivative's bench does not start its layout again.
+$(DEEP_NETLIST): $(ECO_PATCHES) eco/deep_rtl.patch $(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl | $(DEEP_SOURCES)/design.json
 	mkdir -p $(@D)
 	MACRO_MASTERS="$(DEEP_MACROS)" $(SYNTHESIS) $(@D) $(FLOW_SDC) $(THREADS) $(DEEP_RTL_FILES) \
 		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -565,8 +567,8 @@ $(PICTURE): $(HANDOFF_FINAL).def scripts/layout_picture.py
 
 # Sign-off
 # Every level is built from the RTL to GDS: the base layout of 1.1, the
-# ECO's layout of 1.2 on it, the derivative ifq_wide and the speed grade
-# ifq_900. The drop analysis
+# ECO's layout of 1.2 on it, the derivative ifq_wide, the speed grade ifq_900
+# and the derivative ifq_deep. The drop analysis
 # gets the bumps over each final die. Then the sign-off command runs every
 # check in every mode on each, one run after another, since a whole run
 # takes about 30 GB. The own checks run on each final netlist and layout. An
@@ -574,9 +576,10 @@ $(PICTURE): $(HANDOFF_FINAL).def scripts/layout_picture.py
 # open, as the command counts its own pending items. Any other failure fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = ifq ifq_eco ifq_wide ifq_900
+SIGNOFF_CONFIGS = ifq ifq_eco ifq_wide ifq_900 ifq_deep
 WIDE_RESULTS = $(BUILD)/wide/flow/results/asap7/ifq/wide
 GRADE_RESULTS = $(BUILD)/900/flow/results/asap7/ifq/900
+DEEP_RESULTS = $(BUILD)/deep/flow/results/asap7/ifq/deep
 
 # The derivative, built by a make of its own level
 .PHONY: wide-layout
@@ -588,6 +591,11 @@ wide-layout: $(ECO_NETLIST)
 grade-layout: $(GRADE_NETLIST)
 	$(MAKE) --no-print-directory LEVEL=900 final bumps spare-list $(GRADE_RESULTS)/2_floorplan.def $(GRADE_RESULTS)/3_place.def
 
+# The deep derivative, built by a make of its own level
+.PHONY: deep-layout
+deep-layout: $(DEEP_NETLIST)
+	$(MAKE) --no-print-directory LEVEL=deep final bumps spare-list $(DEEP_RESULTS)/2_floorplan.def $(DEEP_RESULTS)/3_place.def
+
 # The speed grade gets the same checks as the base layout, with its own
 # sources and targets.
 GRADE_CHECKS = check-floorplan check-final check-clock check-vt scan-sim xcheck
@@ -598,6 +606,11 @@ GRADE_CHECK_SETTINGS = LEVEL=900
 # four-state, clock tree and SLVT checks.
 WIDE_CHECKS = check-floorplan check-floorplan-wide-fails check-final check-clock check-vt scan-sim xcheck
 WIDE_CHECK_SETTINGS = LEVEL=wide
+
+# The deep derivative gets the same checks as the base layout, with its own
+# sources, macros and outline.
+DEEP_CHECKS = check-floorplan check-final check-clock check-vt scan-sim xcheck
+DEEP_CHECK_SETTINGS = LEVEL=deep
 
 # The ECO's layout gets the chain, four-state, clock tree and SLVT checks,
 # and the floorplan check with its spares told apart by the ECO's list.
@@ -627,7 +640,8 @@ endif
 # two at a time.
 .PHONY: signoff-layouts
 signoff-layouts: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef signoff/ifq_bumps.toml $(SPARE_LIST) \
-		$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_NETLIST) $(ECO_SPARE_LIST) wide-layout grade-layout
+		$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_NETLIST) $(ECO_SPARE_LIST) wide-layout grade-layout \
+		deep-layout
 
 # The own checks' make is named through CHECK_MAKE, not make's own variable,
 # so that a dry run (make -n signoff) prints this recipe instead of running
@@ -642,12 +656,14 @@ signoff: signoff-layouts
 		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $$log 2>&1 || failed=1; \
 		grep -E '^(FAIL|OPEN|SIGNOFF)' $$log || { tail -20 $$log; failed=1; }; \
 	done; \
-	for check in $(OWN_CHECKS) $(addprefix eco:,$(ECO_CHECKS)) $(addprefix wide:,$(WIDE_CHECKS)) $(addprefix 900:,$(GRADE_CHECKS)); do \
+	for check in $(OWN_CHECKS) $(addprefix eco:,$(ECO_CHECKS)) $(addprefix wide:,$(WIDE_CHECKS)) $(addprefix 900:,$(GRADE_CHECKS)) \
+			$(addprefix deep:,$(DEEP_CHECKS)); do \
 		echo "== $$check"; \
 		case $$check in \
 			eco:*) settings='$(ECO_CHECK_SETTINGS)';; \
 			wide:*) settings='$(WIDE_CHECK_SETTINGS)';; \
 			900:*) settings='$(GRADE_CHECK_SETTINGS)';; \
+			deep:*) settings='$(DEEP_CHECK_SETTINGS)';; \
 			*) settings=;; \
 		esac; \
 		if eval $(CHECK_MAKE) --no-print-directory $${check#*:} SCAN_STAGE=6_final XCHECK_STAGE=6_final $$settings; then \

@@ -178,3 +178,33 @@ The plan of the speed grade (Rosasite-IFQ plan, Speed grade ifq_900) and its lim
      - medium
      - The die is fixed at 179.55 x 121.23 um in the grade's settings, the cell area is checked against 7,552 um2 at the first synthesis, and repair reaches for SLVT, which has the same footprint, before upsizing.
      - the first synthesis of ``ifq_900`` with its area, and the floorplan check on the grade at the floorplan, after placement and on the final layout (runs/grade-01.rst, grade-04.rst)
+
+Review of the derivative ifq_deep
+---------------------------------
+
+The plan of the derivative with the deeper queue (Rosasite-IFQ plan, Derivative ifq_deep) was reviewed before its RTL was written, by a reviewer who had no part in the plan and who ran no flow. Fill and drain, the wrap of 128 tags with records read ahead, a redirect with the queue full, the resets, BIST over 128-row and 64-row macros, the latency of seven edges, the macro, core and die arithmetic (2,715 um2 of macros, a die near 193.8 x 130.6 um), twelve bumps, the power estimate, about 6,900 clock sinks and a cell count near 68,000 against the ceiling of 110,000 were found sound. Three faults were shown, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan named the north band as the floorplan risk and allowed the bank row up to two fifths of the core height. With the row's bottom at a quarter (34.56 um in the die on the 2.16 um grid) the north band is 59.2 um tall and 42% to 46% full. At two fifths (51.84 um) it is 41.9 um and about 70% full with the tree and repair, which is the failure of ifq_wide's first floorplan. The growth lands in the south band instead, where the tag FIFO goes from 704 flip-flops to about 1,500 with its read ports and takes the band from about 25% to about 40% on the tracks that set its height on ifq_wide.
+     - medium
+     - The row's bottom stays at a quarter of the core height. The risk is the south band's horizontal tracks and the channel mouths, and the floorplan check reports both bands.
+     - the floorplan check on ``ifq_deep``, and its first global placement and global route with the congestion map and both bands' densities
+   * - E2
+     - The plan widened ring fields that do not exist. The ring of 146 bits (fusion enables, pack width, initial credits, four 32-bit status counters, four sticky bits) has no occupancy field, and a wider field would move the chip's daisy-chain bit positions for no function.
+     - low
+     - The ring map and segment length stay the base's, and IDCODE's part number (``0x1F91``) tells the derivative apart.
+     - the ring and TAP runs of the derivative's testbench, which read IDCODE and the ring
+   * - E3
+     - The macro script picked banks by the master ``fakeregfile_64x64`` and records by ``fakeregfile_32x46``. On this level it would find two banks and no records and stop, and the hand-off scripts and macro models named only the base's register files.
+     - low
+     - Each level's settings name its bank and record masters (``BANK_MASTER``, ``RECORD_MASTER``), with the base's as defaults, and the released levels' final DEFs are rebuilt and compared with their recorded digests.
+     - a rebuild of the four released layouts, with their DEF digests compared with route-10's

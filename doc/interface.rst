@@ -526,7 +526,7 @@ A record occupies bits [45:0] of its row, PC[38:1] in bits [37:0] and the checkp
 Queue full
 ~~~~~~~~~~
 
-The block stops taking instructions from its window when fewer than 24 of the 1,024 entries are known to be free. With decode returning no credit, straight-line code therefore goes on flowing into the queue until more than 992 entries wait there, and the 48 initial credits have been spent on the first 48 entries. ``fetch_ready`` then falls once the window and the staging buffer cannot take the next transfer, and stays low until entries leave the queue. In that state the block holds between 1,041 and 1,176 entries that decode has not returned credits for: the 48 presented, 993 to 1,024 in the queue, up to 24 between the window and the queue, and up to 80 parcels in the window and the staging buffer. Once credits return, every entry is presented in order, exactly once.
+The block stops taking instructions from its window when fewer than 24 of the 1,024 entries are known to be free. With decode returning no credit, straight-line code therefore goes on flowing into the queue until more than 992 entries wait there, and the 48 initial credits have been spent on the first 48 entries. ``fetch_ready`` then falls once the window and the staging buffer cannot take the next transfer, and stays low until entries leave the queue. In that state the block holds between 1,041 and 1,176 entries that decode has not returned credits for: the 48 presented, 993 to 1,024 in the queue, up to 24 between the window and the queue, and at most one for each of the 80 parcels that the window and the staging buffer hold. Once credits return, every entry is presented in order, exactly once.
 
 A redirect with the queue full acts as every redirect (`Redirect`_): in cycle t+2 nothing is presented and the queue is empty, the credits of every charged entry that was not presented are returned, and ``fetch_ready`` is high again from cycle t+2 on, as after any redirect.
 

@@ -494,6 +494,68 @@ Clock tree
 
 The tree is the base's, with those late leaves. It measures 291.3 ps of insertion at ``rest_q[4]`` and 49.3 ps of skew at the slow corner in func and capture, against limits of 350 and 80 ps, over 5,814 register and 20 macro clock pins.
 
+Derivative ifq_deep
+-------------------
+
+The block has a derivative for a core whose back end stalls for longer and wants the front end to run further ahead: the level ``ifq_deep``, signed off with ``signoff/ifq_deep.toml``. It is version 1.2's function with a queue of 1,024 entries and 128 block tags, at 800 MHz in an outline of its own. Its ports, ring map, credit default and timing at the ports are the base's, and the specification gives what differs at the ports (Rosasite-IFQ interface, Derivative ifq_deep). Its RTL is ``eco/deep_rtl.patch``, and its bench and model changes are ``eco/deep_bench.patch``, both applied after 1.2's patches to a copy in ``build/deep/src``. Its layout settings are ``flow/config_deep.mk`` on top of ``flow/config.mk``, and ``make LEVEL=deep`` builds it in ``build/deep``.
+
+Memories and widths
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ``ifq_deep``
+   * - queue banks
+     - 8 x ``fakeregfile_64x64``, 8.36 x 28.0 um
+     - 8 x ``fakeregfile_128x64``, 8.36 x 33.6 um
+   * - record macros
+     - 2 x ``fakeregfile_32x46``, 6.08 x 16.8 um
+     - 2 x ``fakeregfile_64x64``, 8.36 x 28.0 um, bits 45:0 used
+   * - head, tail, occupancy (with the wrap bit)
+     - 10 bits
+     - 11 bits
+   * - tag, and the allocator's and reader's counts
+     - 6 and 7 bits
+     - 7 and 8 bits
+   * - block table (next flag and end index a tag)
+     - 64 x 11 bits
+     - 128 x 12 bits
+   * - record write address
+     - 5 bits a macro
+     - 6 bits a macro
+   * - queue room
+     - occupancy at most 480
+     - occupancy at most 992
+   * - BIST rows, run length
+     - 64, 644 cycles
+     - 128, 1,284 cycles
+
+The bank wrapper, the record wrapper, the BIST engine and our macro models take the row count as a parameter. The kit has no 64-deep macro 46 bits wide, so the records use the 64x64 register file, whose wrapper writes bits 63:46 as zero in mission mode and never reads them. BIST writes and reads all 64 bits, so March C- covers the whole array. The ring has no field that counts queue entries, so its map and its 146 bits stay the base's (Rosasite-IFQ design review, E2). The block table keeps each tag's end index rather than its first entry, as on the base, so it holds 11 bits of index with the wrap bit and the next flag. The head-pointer loop is untouched, and only the count stage's tag register beside it widens.
+
+Outline
+~~~~~~~
+
+The first synthesis of the derivative's sources gives 55,875 cells and 6,907 registers, against the plan's estimate of about 57,000 cells. With scan flops the cells take 7,884.7 um2, against about 8,200 um2 estimated, and the macros take 8 x 280.9 + 2 x 234.1 = 2,715.3 um2. The spare cells (48 clusters, 97 um2, about 1% of the placed cells) are counted too, so the core is (7,884.7 + 97 + 2,715.3) / 0.46 = 23,255 um2. On the 0.054 um site and 0.27 um row that is a core of 186.786 x 124.47 um (3:2 within 0.1%), and with 2.16 um on every side a die of 191.106 x 128.79 um (24,612.5 um2). The die is fixed in the level's settings, and the floorplan check holds the core to 3:2 and 46% +- 1 at the floorplan.
+
+Floorplan
+~~~~~~~~~
+
+The data flow, pin sides and pin order are the base's: ``fetch_`` and ``redirect_`` on the north edge, ``mop_`` and ``credit_`` on the south, ring, TAP and scan on the west. The bank row is 4 x (8.36 + 14 + 8.36) = 122.9 um wide, as on the base, but 33.6 um tall. Its bottom edge stands at a quarter of the core height, on the 2.16 um grid 32.40 um up in the die (30.24 um above the core), which leaves a north band about 57 um tall (Rosasite-IFQ design review, E1). The record macros, now as wide as a bank and 28 um tall, sit flush with the west and east core edges on the grid step north of the row's ends, pins facing inward.
+
+The channels and halos were derived again for the taller macros. A 128-row bank has 210 signal pins on its pin edge, two address pins more than the base's bank, at a pitch of 0.144 um instead of 0.096 um, so each pin has three M4 tracks where it had two, and the channel's 14 um hold the bank multiplexers and hold buffers over a length 20% greater. The channels therefore stay at 14 um, wide enough for tap cells. The halo stays at 1.0 um beside and 1.08 um (four rows) above and below every macro, because it is set by the rows and the pin escapes, not by the macro's height. The taller record macros take 28 um of the west and east edge rows instead of 16.8 um, out of a north band of 57 um.
+
+The bumps stay on the 50 um checkerboard from 25 um in. On a die 128.79 um tall that gives rows at 25, 75 and 125 um and columns at 25, 75, 125 and 175 um, twelve bumps, six of each rail.
+
+Clock tree and power
+~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as on the base, from a root at the die centre, over about 6,900 registers and the 20 macro clock pins. The farthest register corner lies about 10 um further from the root than on the base die, about 20 ps of wire on the trunk, against the 61 ps between the base's 289.2 ps and the 350 ps limit. The macros draw their Liberty power as the base's do, and the logic about 10% more, so the workload should draw about 69 mW, with the drop near the base's 1.73% over the larger grid and the twelve bumps.
+
+The risk is the south band. The block table doubles to 1,536 flip-flops with its read ports and sits in the south-east beside the read crossbar and the record outputs, on the horizontal tracks that set the south band's height on ``ifq_wide``, and the taller banks spread their data pins over more of the channel mouths, where every level already overflows at global route. The floorplan check reports both bands' densities, and the floorplan is judged at global placement and global route (congestion map, overflow, worst paths) before detailed routing.
+
 RTL freeze
 ----------
 

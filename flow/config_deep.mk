@@ -7,3 +7,24 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # macro, 64 rows of 64 bits.
 export BANK_MASTER   = fakeregfile_128x64
 export RECORD_MASTER = fakeregfile_64x64
+
+# Floorplan
+# The die comes from the first synthesis: 7,884.7 um2 of cells with scan
+# flops, 97 um2 of spares and 2,715.3 um2 of macros at 46% on a 3:2 core
+# (Rosasite-IFQ plan, Derivative ifq_deep). It is fixed here so that the
+# outline stays that of the area goal. The bank row stands at a quarter of
+# the core height, as on the base.
+export FLOORPLAN_DIE_UM = 191.106 128.79
+
+# The pairs keep to 0.144 um, the common pitch of the M3 and M5 tracks, and
+# the row starts on that pitch, so that every bank of a side meets the
+# tracks alike. With 14 um channels the pin edges of banks 1 and 7 met the
+# M3 tracks 5 nm in from the macro edge, and detailed routing left 370
+# violations on M4 there (runs/deep-02.rst).
+export BANK_TRACK_PITCH_UM = 0.144
+export BANK_TRACK_PHASE_UM = 0.0
+
+# Spare cells
+# 48 clusters, about 1% of the placed cells, on tiles of 23.3 x 24.9 um
+export SPARE_GRID     = 8 5
+export SPARE_CLUSTERS = 48

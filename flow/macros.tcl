@@ -52,6 +52,16 @@ if {[info exists ::env(BANK_ROW_OFFSET_UM)]} {
 } else {
     set row_bottom [on_grid [expr {$core_bottom + $::env(BANK_ROW_FRACTION) * ($core_top - $core_bottom)}] $grid]
 }
+# A level may keep the pairs to a pitch of the vertical tracks and start the
+# row at a phase of it, so that the pins of every bank facing one way meet
+# the M3 and M5 tracks alike.
+if {[info exists ::env(BANK_TRACK_PITCH_UM)]} {
+    set pitch $::env(BANK_TRACK_PITCH_UM)
+    set pair_width [expr {ceil($pair_width / $pitch - 1e-6) * $pitch}]
+    set channel [expr {$pair_width - 2 * $bank_width}]
+    set row_width [expr {4 * $pair_width}]
+    set row_left [expr {floor(($core_left + $core_right - $row_width) / 2 / $pitch) * $pitch + $::env(BANK_TRACK_PHASE_UM)}]
+}
 if {$row_left < $core_left + $record_width} {
     error "the bank row of $row_width um does not fit the core"
 }

@@ -49,3 +49,4 @@ grade-05,sign-off of ifq_900 (failed on record; mutants open),13.7,0.0,13.3,106,
 handoff-05,hand-off views of ifq_900 read back,,,,,,,
 route-10,make signoff of 1.4 (four levels open on mutants; figures of ifq_900),13.7,0.0,13.3,106,0,8037.0,60702
 release-05,release run of ifq_900 (failed on mutants),13.7,0.0,13.3,106,0,8037.0,60702
+masters-01,rebuild of the four released layouts (final DEFs equal route-10's),,,,,,,

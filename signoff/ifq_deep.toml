@@ -1,0 +1,128 @@
+# Sign-off configuration of the derivative ifq_deep
+# The function is version 1.2's with a queue of 1,024 entries and 128 block
+# tags: the copy of the sources that make deep-sources patches, synthesized
+# afresh. The layout is the derivative's own, in an outline of its own.
+include = ["signoff/ifq_deep.limits.toml", "signoff/ifq_deep_bumps.toml"]
+name = "ifq_deep"
+design = "build/deep/src/design.json"
+
+[files]
+synth = "build/deep/synth/ifq.v"
+def = "build/deep/flow/results/asap7/ifq/deep/6_final.def"
+gds = "build/deep/flow/results/asap7/ifq/deep/6_final.gds"
+
+# Modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/ifq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ifq_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ifq_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ifq_bist.sdc"]
+
+# Macros: the kit's views, with our own models
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["build/deep/src/model/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["build/deep/src/model/fakeregfile_64x64.v"]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, released through the two stages of u_core_rst"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan mode the tester drives rst_n past the synchronizer, timed as a port of clk in shift and held high in capture"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "IEEE 1149.1 reset of the TAP, which asserts with tck stopped; its release is timed to tck as recovery and removal"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_toggle_q", "u_ring.rst_level_q", "u_ring.req_q"]
+reason = "configuration update toggle, ring reset level and snapshot request into the core, through u_cfg.u_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.ack_q"]
+reason = "snapshot acknowledge toggle into the ring, through u_ring.u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_ctrl"]
+to = ["u_cfg.u_sync.*"]
+reason = "BIST run level into the core, through u_cfg.u_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.busy_q", "u_bist.done_q", "u_bist.fail_q"]
+reason = "BIST busy, done and fail bits into the TAP, through u_tap.u_status_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_q"]
+reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchronized update toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.snapshot_q"]
+reason = "held status snapshot, loaded into the ring chain once the synchronized acknowledge matches the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_ctrl"]
+reason = "macro select held in the TAP, taken into u_bist.sel_q at the start that the synchronized run level gives"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.scan_cfg_q"]
+reason = "SCAN_CFG is written over the TAP before scan_mode rises and is read by the clock gates and macro enables only while scan_mode is high"
+
+# Scan is added in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after the floorplan; the ports stand in the RTL with the outputs tied low"
+
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes between clk and ring_clk"
+
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+# Planted faults
+[[fault]]
+patch = "tests/faults/deep_ram_stuck_bit.patch"
+fails = "bench"
+
+# Spare cell list for metal-only fixes, as handed over
+[[rebuilt]]
+committed = "doc/spare_cells_deep.csv"
+built = "build/deep/spares/spare_cells.csv"
