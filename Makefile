@@ -101,7 +101,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
 
 global-place: $(RESULTS)/3_3_place_gp.def
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(addprefix flow/,global_place_done.tcl scan_stitch.tcl check_placed.tcl spares.tcl)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(addprefix flow/,global_place_done.tcl scan_stitch.tcl check_placed.tcl spares.tcl port_buffers.tcl)
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: $(RESULTS)/3_place.def
@@ -327,6 +327,9 @@ DEEP_MACROS = fakeregfile_128x64 fakeregfile_64x64
 DEEP_MACRO_MODELS = $(foreach macro,$(DEEP_MACROS),model/$(macro).v)
 DEEP_TESTS = fill_queue wrap_tags redirect_full
 DEEP_BENCH_RUNS = workload branchy latency redirect credits reset_core reset_ring reset_tap rvc fusion tap_bist ring $(DEEP_TESTS)
+# Sign-off takes twelve runs at most, so in its description the new runs
+# follow three short ones in the same simulation, after all three resets.
+DEEP_CHAINED = latency=fill_queue rvc=wrap_tags redirect=redirect_full
 
 DEEP_NETLIST = $(DEEP_BUILD)/synth/ifq.v
 
@@ -340,7 +343,7 @@ $(DEEP_SOURCES)/design.json: design.json $(DEEP_PATCHES) $(RTL_FILES) $(wildcard
 	for patch in $(DEEP_PATCHES); do patch -s -p1 -d $(DEEP_SOURCES) < $$patch || exit 1; done
 	python3 scripts/eco_design.py design.json $(DEEP_SOURCES) \
 		$(foreach macro,$(DEEP_MACROS),--macro $(macro)=$(DEEP_SOURCES)/model/$(macro).v) \
-		$(addprefix --test ,$(DEEP_TESTS)) > $@
+		$(addprefix --then ,$(DEEP_CHAINED)) > $@
 
 $(DEEP_RTL_FILES): $(DEEP_SOURCES)/design.json
 	@true
@@ -359,6 +362,25 @@ deep-bench: $(DEEP_SOURCES)/design.json
 	cp tests/run_bench.sh $(DEEP_SOURCES)/tests/
 	BUILD_DIR=$(abspath $(DEEP_BUILD))/work-tb MACRO_MODELS="$(DEEP_MACRO_MODELS)" BENCH_RUNS="$(DEEP_BENCH_RUNS)" \
 		$(DEEP_SOURCES)/tests/run_bench.sh $(RUNS)
+
+# The derivative's bench on 1.2's RTL (512 entries, 64 tags) must fail in
+# every run but the redirect one, whose redirects keep the tags under 64,
+# and there on the queue's fill, the tag wrap and the IDCODE value.
+DEEP_BENCH_ON_ECO = $(DEEP_BUILD)/bench_on_eco
+
+.PHONY: deep-bench-fails
+deep-bench-fails: $(ECO_SOURCES)/design.json $(DEEP_SOURCES)/design.json
+	rm -rf $(DEEP_BENCH_ON_ECO) && mkdir -p $(DEEP_BENCH_ON_ECO)/tests $(DEEP_BENCH_ON_ECO)/model
+	cp -r $(ECO_SOURCES)/rtl $(DEEP_SOURCES)/tb $(DEEP_BENCH_ON_ECO)/
+	cp model/fakeregfile_64x64.v model/fakeregfile_32x46.v $(DEEP_SOURCES)/model/ifq_model.sv $(DEEP_BENCH_ON_ECO)/model/
+	cp tests/run_bench.sh $(DEEP_BENCH_ON_ECO)/tests/
+	! BUILD_DIR=$(abspath $(DEEP_BENCH_ON_ECO))/work BENCH_RUNS="$(DEEP_BENCH_RUNS)" \
+		$(DEEP_BENCH_ON_ECO)/tests/run_bench.sh > $(DEEP_BENCH_ON_ECO)/runs.log 2>&1
+	cat $(DEEP_BENCH_ON_ECO)/runs.log
+	test "$$(grep -E '^[a-z_]+ +pass' $(DEEP_BENCH_ON_ECO)/runs.log | cut -d' ' -f1 | tr '\n' ' ')" = "redirect "
+	grep 'fetch stopped with [0-9]* entries held, expected 1041 to 1176' $(DEEP_BENCH_ON_ECO)/work/fill_queue.log
+	grep 'fetch stopped with 64 tags in use, expected 127 or 128' $(DEEP_BENCH_ON_ECO)/work/wrap_tags.log
+	grep 'IDCODE reads 21f90001' $(DEEP_BENCH_ON_ECO)/work/tap_bist.log
 
 # The ECO's bench on the RTL of 1.1 must fail, in the two TAP runs and only
 # on the IDCODE value and the window_stalls count.

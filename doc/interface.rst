@@ -526,9 +526,9 @@ A record occupies bits [45:0] of its row, PC[38:1] in bits [37:0] and the checkp
 Queue full
 ~~~~~~~~~~
 
-The block stops taking instructions from its window when fewer than 24 of the 1,024 entries are known to be free. With decode returning no credit, straight-line code therefore goes on flowing into the queue until more than 992 entries wait there, and the 48 initial credits have been spent on the first 48 entries. ``fetch_ready`` then falls once the window and the staging buffer cannot take the next transfer, and stays low until entries leave the queue. In that state the block holds between 1,041 and 1,176 entries that decode has not returned credits for: the 48 presented, 993 to 1,024 in the queue, up to 24 between the window and the queue, and at most one for each of the 80 parcels that the window and the staging buffer hold. Once credits return, every entry is presented in order, exactly once.
+The block stops taking instructions from its window when fewer than 24 of the 1,024 entries are known to be free. With decode returning no credit, straight-line code with eight or more entries a block therefore goes on flowing into the queue until more than 992 entries wait there, and the 48 initial credits have been spent on the first 48 entries. ``fetch_ready`` then falls once the window and the staging buffer cannot take the next transfer, and rises again once entries leave the queue and the window drains. In that state the block holds between 1,041 and 1,176 entries that decode has not returned credits for: the 48 presented, 993 to 1,024 in the queue, up to 24 between the window and the queue, and at most one for each of the 80 parcels that the 48-parcel window and the staging buffer hold. Once credits return, every entry is presented in order, exactly once. Code with fewer entries a block (short blocks, taken branches, many fused pairs) runs out of tags first: ``fetch_ready`` falls while more than 126 tags are held, before the queue fills.
 
-A redirect with the queue full acts as every redirect (`Redirect`_): in cycle t+2 nothing is presented and the queue is empty, the credits of every charged entry that was not presented are returned, and ``fetch_ready`` is high again from cycle t+2 on, as after any redirect.
+A redirect with the queue full acts as every redirect (`Redirect`_): in cycle t+2 nothing is presented and no entry of the old stream is presented later, the credits of every charged entry that was not presented are returned, and ``fetch_ready`` is high in cycle t+2, as after any redirect, and stays high until the new stream fills the window again.
 
 BIST
 ~~~~
