@@ -24,6 +24,12 @@ export FLOORPLAN_DIE_UM = 191.106 128.79
 export BANK_TRACK_PITCH_UM = 0.144
 export BANK_TRACK_PHASE_UM = 0.0
 
+# Placement
+# Timing-driven placement took the buffer off fetch_valid and joined the
+# port to logic, which sign-off fails. Such ports get a buffer of this cell
+# again after global placement, kept from later repair (flow/port_buffers.tcl).
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
+
 # Spare cells
 # 48 clusters, about 1% of the placed cells, on tiles of 23.3 x 24.9 um
 export SPARE_GRID     = 8 5

@@ -6,3 +6,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/check_placed.tcl
 
 source $::env(FLOW_DIR)/spares.tcl
+
+if {[info exists ::env(PORT_BUFFER_CELL)]} {
+    source $::env(FLOW_DIR)/port_buffers.tcl
+}
