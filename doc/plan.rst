@@ -543,9 +543,9 @@ The first synthesis of the derivative's sources gives 55,875 cells and 6,907 reg
 Floorplan
 ~~~~~~~~~
 
-The data flow, pin sides and pin order are the base's: ``fetch_`` and ``redirect_`` on the north edge, ``mop_`` and ``credit_`` on the south, ring, TAP and scan on the west. The bank row is 4 x (8.36 + 14 + 8.36) = 122.9 um wide, as on the base, but 33.6 um tall. Its bottom edge stands at a quarter of the core height, on the 2.16 um grid 32.40 um up in the die (30.24 um above the core), which leaves a north band about 57 um tall (Rosasite-IFQ design review, E1). The record macros, now as wide as a bank and 28 um tall, sit flush with the west and east core edges on the grid step north of the row's ends, pins facing inward.
+The data flow, pin sides and pin order are the base's: ``fetch_`` and ``redirect_`` on the north edge, ``mop_`` and ``credit_`` on the south, ring, TAP and scan on the west. The bank row is about 4 x (8.36 + 14 + 8.36) = 122.9 um wide, as on the base, but 33.6 um tall. Its bottom edge stands at a quarter of the core height, on the 2.16 um grid 32.40 um up in the die (30.24 um above the core), which leaves a north band about 57 um tall (Rosasite-IFQ design review, E1). The record macros, now as wide as a bank and 28 um tall, sit flush with the west and east core edges on the grid step north of the row's ends, pins facing inward.
 
-The channels and halos were derived again for the taller macros. A 128-row bank has 210 signal pins on its pin edge, two address pins more than the base's bank, at a pitch of 0.144 um instead of 0.096 um, so each pin has three M4 tracks where it had two, and the channel's 14 um hold the bank multiplexers and hold buffers over a length 20% greater. The channels therefore stay at 14 um, wide enough for tap cells. The halo stays at 1.0 um beside and 1.08 um (four rows) above and below every macro, because it is set by the rows and the pin escapes, not by the macro's height. The taller record macros take 28 um of the west and east edge rows instead of 16.8 um, out of a north band of 57 um.
+The channels and halos were derived again for the taller macros. A 128-row bank has 210 signal pins on its pin edge, two address pins more than the base's bank, at a pitch of 0.144 um instead of 0.096 um, so each pin has three M4 tracks where it had two, and the channel's 14 um hold the bank multiplexers and hold buffers over a length 20% greater. The channels therefore keep their 14 um, wide enough for tap cells, rounded up so that each pair is a whole number of 0.144 um steps, the common pitch of the M3 and M5 tracks (30.816 um pairs, 14.096 um channels, a 123.26 um row whose west end stands on that pitch). Every bank facing one way then meets the vertical tracks alike. With plain 14 um channels the pins of banks 1 and 7 met an M3 track 5 nm in from the macro's edge, and detailed routing left 370 violations on M4 there (runs/deep-01.rst, deep-02.rst). The halo stays at 1.0 um beside and 1.08 um (four rows) above and below every macro, because it is set by the rows and the pin escapes, not by the macro's height. The taller record macros take 28 um of the west and east edge rows instead of 16.8 um, out of a north band of 57 um.
 
 The bumps stay on the 50 um checkerboard from 25 um in. On a die 128.79 um tall that gives rows at 25, 75 and 125 um and columns at 25, 75, 125 and 175 um, twelve bumps, six of each rail.
 

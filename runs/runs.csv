@@ -50,3 +50,7 @@ handoff-05,hand-off views of ifq_900 read back,,,,,,,
 route-10,make signoff of 1.4 (four levels open on mutants; figures of ifq_900),13.7,0.0,13.3,106,0,8037.0,60702
 release-05,release run of ifq_900 (failed on mutants),13.7,0.0,13.3,106,0,8037.0,60702
 masters-01,rebuild of the four released layouts (final DEFs equal route-10's),,,,,,,
+deep-01,detailed routing of ifq_deep (370 violations left),8.0,0.0,20.0,248,370,8580.9,65913
+deep-02a,detailed routing of ifq_deep with the row at phase 0.096 um,15.0,0.0,15.4,115,0,8514.3,65285
+deep-02b,detailed routing of ifq_deep with the row at phase 0 (kept),21.2,0.0,17.1,105,0,8565.1,65750
+deep-03,first sign-off run of ifq_deep (bench runs and the fetch_valid port buffer failed; ended by lack of memory in the clock checks),,,,105,0,8565.1,65750
