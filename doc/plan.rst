@@ -560,3 +560,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 2a96118, after the timing fixes that placement called for. The outline that 46% utilization gives for it is a die of 179.55 x 121.23 um (21,767 um2) around a core of 175.23 x 116.91 um. After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
+
+The derivative ``ifq_deep``'s RTL, ``eco/deep_rtl.patch``, is frozen at commit a9fedaf, which its bench passed unchanged. Its outline, a die of 191.106 x 128.79 um (24,612.5 um2) around a core of 186.786 x 124.47 um, joins ``signoff/ifq_deep.toml`` as the goal ``die_area_um2`` of at most 24,613.

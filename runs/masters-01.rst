@@ -12,4 +12,12 @@ To show that the released levels did not move, ``make -j2 signoff-layouts BUILD=
     09755bcbb813e8e80806bee61ad650a94933e164b98d9ccb8d64132873629235  wide, 6_final.def
     88a554a3b69f234db2755fed45a6e4a09543adb8ab9e6c5fe906776124986820  900, 6_final.def
 
-All four final DEFs have the SHA-256 digests that route-10 lists. No sign-off run was made on these builds, since their inputs are those that route-10 signed off.
+All four final DEFs have the SHA-256 digests that route-10 lists.
+
+The derivative's later changes to the macro and placement scripts (the bank row on the track pitch and the kept port buffers) act only on a level whose settings name them. ``make -j2 signoff-layouts BUILD=build THREADS=8`` ran again on a clean checkout of commit e378a25, which also builds ``ifq_deep``, and built the five layouts from an empty ``build/`` in 12 minutes 57 seconds, beside deep-04's sign-off run. The four released DEFs again have the digests above, and the derivative's has the digest of deep-04's build:
+
+.. code-block:: text
+
+    eed8c17ea40a864c275b6d076b21ca0aef54d3acf9648ffd97238117fbf542a6  deep, 6_final.def
+
+No sign-off run was made on these builds, since the released levels' inputs are those that route-10 signed off.

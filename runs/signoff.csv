@@ -39,6 +39,26 @@ ifq_900,setup_slack_ns,0.013655
 ifq_900,synth_cells,50950
 ifq_900,timed_endpoints,54307
 ifq_900,wire_length_um,536281
+ifq_deep,bench_fetch_to_decode_cycles,7
+ifq_deep,bench_ipc_branchy,7.962
+ifq_deep,bench_ipc_credits32,8.055
+ifq_deep,bench_ipc_loop,8
+ifq_deep,bench_ipc_straight,8.092
+ifq_deep,bench_steady_end_ns,1632
+ifq_deep,bench_steady_start_ns,102
+ifq_deep,cell_area_um2,8575.46
+ifq_deep,core_area_um2,23249.3
+ifq_deep,die_area_um2,24612.5
+ifq_deep,excepted_endpoints,1562
+ifq_deep,exceptions,21
+ifq_deep,hold_slack_ns,0.015094
+ifq_deep,max_delays_ns,11.25
+ifq_deep,period_ns,1.25
+ifq_deep,power_mw,67.569
+ifq_deep,setup_slack_ns,0.027188
+ifq_deep,synth_cells,55865
+ifq_deep,timed_endpoints,61395
+ifq_deep,wire_length_um,583469
 ifq_eco,bench_fetch_to_decode_cycles,7
 ifq_eco,bench_ipc_branchy,7.962
 ifq_eco,bench_ipc_credits32,8.08

@@ -11,6 +11,12 @@ synth = "build/deep/synth/ifq.v"
 def = "build/deep/flow/results/asap7/ifq/deep/6_final.def"
 gds = "build/deep/flow/results/asap7/ifq/deep/6_final.gds"
 
+# Outline at the derivative's RTL freeze: 191.106 x 128.79 um, 46% on a 3:2
+# core (Rosasite-IFQ plan, Derivative ifq_deep)
+[[goal]]
+figure = "die_area_um2"
+max = 24613
+
 # Modes, the main one first
 [[mode]]
 name = "func"
