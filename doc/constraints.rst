@@ -1,7 +1,7 @@
 Rosasite-IFQ timing budgets
 ===========================
 
-The block has three clocks, each on its own port: ``clk`` at 1250 ps, ``ring_clk`` at 10 ns and ``tck`` (port ``tap_tck``) at 40 ns. They come from unrelated sources and meet only at synchronizers, except in scan shift, where the tester drives ``clk`` and ``ring_clk`` at the same 10 ns and the lockup latches between their chain segments are timed as ordinary paths. The constraints live in ``constraints/``: ``clocks.tcl``, ``ports.tcl`` and ``crossings.tcl`` are shared, and each mode has a short entry file that sets its case analysis. The speed grade ``ifq_900`` has its own entry files (``ifq_900_*.sdc``), which set the core clock's period to 1,111 ps and then read the base's for the same mode, so its budgets and exceptions are the base's, and synthesis of the grade reads ``ifq_900_synth.sdc``, which sets 1,000 ps for the layout flow's constraints (Rosasite-IFQ plan, Speed grade ifq_900).
+The block has three clocks, each on its own port: ``clk`` at 1250 ps, ``ring_clk`` at 10 ns and ``tck`` (port ``tap_tck``) at 40 ns. They come from unrelated sources and meet only at synchronizers, except in scan shift, where the tester drives ``clk`` and ``ring_clk`` at the same 10 ns and the lockup latches between their chain segments are timed as ordinary paths. The constraints live in ``constraints/``: ``clocks.tcl``, ``ports.tcl`` and ``crossings.tcl`` are shared, and each mode has a short entry file that sets its case analysis. The speed grade ``ifq_900`` has its own entry files (``ifq_900_*.sdc``), which set the core clock's period to 1,111 ps and then read the base's for the same mode, so its budgets and exceptions are the base's, and synthesis of the grade reads ``ifq_900_synth.sdc``, which sets 1,000 ps for the layout flow's constraints (Rosasite-IFQ plan, Speed grade ifq_900). The derivatives ``ifq_wide`` and ``ifq_deep`` read the base's entry files unchanged, since their clocks and budgets are the base's.
 
 Every clock carries 38 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late. The two SRAM macros have a typical-corner Liberty view only, so their cell delays are derated by 10% each way, and every figure that rests on them is an estimate.
 

@@ -197,14 +197,14 @@ The plan of the derivative with the deeper queue (Rosasite-IFQ plan, Derivative 
      - The plan named the north band as the floorplan risk and allowed the bank row up to two fifths of the core height. With the row's bottom at a quarter (34.56 um in the die on the 2.16 um grid) the north band is 59.2 um tall and 42% to 46% full. At two fifths (51.84 um) it is 41.9 um and about 70% full with the tree and repair, which is the failure of ifq_wide's first floorplan. The growth lands in the south band instead, where the tag FIFO goes from 704 flip-flops to about 1,500 with its read ports and takes the band from about 25% to about 40% on the tracks that set its height on ifq_wide.
      - medium
      - The row's bottom stays at a quarter of the core height. The risk is the south band's horizontal tracks and the channel mouths, and the floorplan check reports both bands.
-     - the floorplan check on ``ifq_deep``, and its first global placement and global route with the congestion map and both bands' densities
+     - the floorplan check on ``ifq_deep``, and its first global placement and global route with the congestion map and both bands' densities (runs/deep-01.rst)
    * - E2
      - The plan widened ring fields that do not exist. The ring of 146 bits (fusion enables, pack width, initial credits, four 32-bit status counters, four sticky bits) has no occupancy field, and a wider field would move the chip's daisy-chain bit positions for no function.
      - low
      - The ring map and segment length stay the base's, and IDCODE's part number (``0x1F91``) tells the derivative apart.
-     - the ring and TAP runs of the derivative's testbench, which read IDCODE and the ring
+     - the ring and TAP runs of the derivative's testbench, which read IDCODE and the ring, in sign-off's bench and gate-level runs (runs/deep-04.rst, deep-05.rst)
    * - E3
      - The macro script picked banks by the master ``fakeregfile_64x64`` and records by ``fakeregfile_32x46``. On this level it would find two banks and no records and stop, and the hand-off scripts and macro models named only the base's register files.
      - low
      - Each level's settings name its bank and record masters (``BANK_MASTER``, ``RECORD_MASTER``), with the base's as defaults, and the released levels' final DEFs are rebuilt and compared with their recorded digests.
-     - a rebuild of the four released layouts, with their DEF digests compared with route-10's
+     - a rebuild of the four released layouts, with their DEF digests compared with route-10's (runs/masters-01.rst)

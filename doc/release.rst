@@ -1,6 +1,74 @@
 Rosasite-IFQ release notes
 ==========================
 
+Version 1.5 (in progress)
+-------------------------
+
+Version 1.5 adds the derivative ``ifq_deep``: version 1.2's function with a macro-op queue of 1,024 entries on eight 128-row banks and 128 block tags, in an outline of its own, for a core whose back end stalls for longer (Rosasite-IFQ plan, Derivative ifq_deep). The base layout of 1.1, the ECO of 1.2, ``ifq_wide`` and ``ifq_900`` are built beside it with unchanged results. It is not released yet: the release commit has not been chosen, and ``make signoff`` of all five levels on its clean checkout and the derivative's ``--release`` run on that build have not been run.
+
+What changed, and why:
+
+* ``make LEVEL=deep`` applies ``eco/deep_rtl.patch`` to a copy of 1.2's patched sources and ``eco/deep_bench.patch`` to its bench and model, synthesizes the copy and lays it out in ``build/deep``, in a die of 191.106 x 128.79 um that the first synthesis set at 46% on a 3:2 core and ``flow/config_deep.mk`` fixes. ``signoff/ifq_deep.toml`` signs it off against its locked limits, with the die-area goal of its outline.
+* Every count of entries or tags grows by one bit. The records move to 64-row macros, whose bits 63:46 are written as zero and never read, and BIST walks 128 rows. IDCODE carries part number ``0x1F91``. The ring, the credit default and every port stay the base's (Rosasite-IFQ interface, Derivative ifq_deep).
+* The bench, written from the specification, adds ``fill_queue``, ``wrap_tags`` and ``redirect_full``, which sign-off runs after three short runs in the same simulations to keep its twelve runs.
+* The macro, hand-off and check scripts, synthesis and the equivalence reference take each level's bank and record masters as settings, with the base's as defaults (Rosasite-IFQ design review, E3). The released levels' final DEFs, rebuilt with them, equal route-10's (runs/masters-01.rst).
+* The bank pairs of ``ifq_deep`` keep to the 0.144 um pitch of the M3 and M5 tracks, because with 14 um channels two banks' pins met the M3 tracks 5 nm in from their edge and detailed routing left 370 violations there (runs/deep-01.rst, deep-02.rst). Ports that timing-driven placement joins to logic get a kept buffer again (runs/deep-03.rst). Both are settings of the derivative alone.
+* CI applies the derivative's patches, runs its bench through sign-off and on 1.2's RTL, where it must fail, synthesizes it, checks its floorplan and runs sign-off's early checks on its netlist.
+
+Status
+~~~~~~
+
+``ifq_deep`` gave SIGNOFF PASS on its own, on a clean checkout of commit 04025a3 (runs/deep-05.rst), and every project script passed on its layout (runs/deep-04.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - ifq_deep
+   * - setup slack, slow corner, func, capture and bist
+     - 0
+     - +27.2 ps
+   * - hold slack, fast corner, all modes
+     - 0
+     - +15.1 ps
+   * - clock insertion and skew, func and capture, slow corner
+     - 350 and 80 ps
+     - 288.8 and 27.8 ps
+   * - static drop, VDD and VSS
+     - 2.4%
+     - 1.09% and 1.01%
+   * - power at the workload
+     -
+     - 67.6 mW
+   * - SLVT share
+     - 35%
+     - 8.0% of 65,940 cells
+   * - die area
+     - 24,613 um2
+     - 24,612.5 um2
+   * - mutants, all and control
+     - 85% and 70%
+     - 26 of 30 and 18 of 20
+   * - gcell edges over capacity at global route, first pass and after repair
+     -
+     - 98 and 66
+
+Open items
+~~~~~~~~~~
+
+* The release runs: ``make signoff`` of the five levels on a clean checkout of the release commit, and ``signoff run signoff/ifq_deep.toml --release`` on that build with nothing beside it.
+* The mutant bar of the four released levels, as under version 1.4.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Detailed routing started with 66 gcell edges over capacity after repair, at the channel mouths and in the centre channels, as on the base; it ended with no violation. The one attempt aimed at the channel mouths' traffic, the banks turned to put their pins at the north end, stopped at the macro orientation check and was not run again (runs/deep-02.rst).
+* The bank row's phase against the tracks was chosen from two tried, by setup margin; the pitch, not the phase, removed the violations.
+* Two sign-off runs and CI together need more memory than the machine's 47 GB, and the kernel ended two runs (runs/deep-03.rst).
+* The derivative's views carry the cell name ``ifq``, as the others' do.
+* The entry's tag bit 6 takes bit 61, which is zero on the other levels, so a decoder built for the base that checks bits 63:61 for zero must not be used with ``ifq_deep``.
+
 Version 1.4
 -----------
 
