@@ -805,3 +805,59 @@ The core must give it:
 The port budgets are the specification's and do not scale with the clock (Rosasite-IFQ design review, G1), so a core that meets them for the base meets them for the grade. The grade's timing models have the same pins and arcs as the base's, and every setup and clock-to-output figure in them is smaller than the base's but the credit setup, which is larger and still negative. The drop is measured with the base's eight bumps and stays under the 2.4% share. A chip that uses both grades must give one of them another cell name, since both views name it ``ifq``.
 
 ``make LEVEL=900 handoff`` writes its views into ``build/900/handoff/`` under the base's file names, and the SDC of each mode at each corner there carries the grade's period.
+
+Derivative ifq_deep
+-------------------
+
+``ifq_deep`` is version 1.2's function with a queue of 1,024 entries and 128 block tags, for a core that wants the front end to run further ahead of a stalled back end (Rosasite-IFQ plan, Derivative ifq_deep). Its ports, clocks, ring, credit default, TAP instructions and port budgets are 1.2's, so the test procedure, the chain description's format and the timing budgets above hold for it. The core must know:
+
+* The queue holds 1,024 entries, and tags run 0 to 127. An entry carries tag bits 5:0 in bits [53:48] as on the base and tag bit 6 in bit [61], which is zero on the other levels, so a decoder that checks bits 63:61 for zero must not be used with it. Records still come in slot ``tag mod 4``.
+* IDCODE reads ``0x21F91001``: version 2, part number ``0x1F91``. Software tells the derivative from the base by the part number.
+* A BIST run walks 128 rows: 10 x 128 + 4 = 1,284 cycles of ``clk``, 1.6 us at 800 MHz, against 644 on the base. Done reaches the TAP about 44 TCK cycles after the Update-DR of BIST_CTRL at a 25 MHz TCK, by the arithmetic of the base's sequence, so the sequence of Starting a run and reading the status waits 44 cycles in Run-Test/Idle instead of 24, or reads BIST_STATUS until done is 1. ``window_stalls`` leaves out the 1,284 cycles of each run. The wait was not simulated as a fixed count, and the bench reads the status until done.
+* The record macros are 64 x 64 register files, of which a record uses bits 45:0. BIST tests all 64 bits of their 64 rows, so a fault in bits 63:46 shows in BIST alone.
+
+``make LEVEL=deep handoff`` writes its views into ``build/deep/handoff/`` under the base's file names and cell name ``ifq``, so a chip that uses both must give one of them another cell name. They were read back in runs/handoff-06.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base, version 1.2
+     - ifq_deep
+   * - die
+     - 179.55 x 121.23 um (21,767 um2)
+     - 191.106 x 128.79 um (24,612.5 um2)
+   * - north pins, M5: ``fetch_*``, ``redirect_valid``, ``clk``, ``rst_n``
+     - 653, x = 2.32 to 177.28 um, every 0.268 um
+     - 653, x = 2.32 to 188.80 um, every 0.286 um
+   * - south pins, M5: ``mop_*``, ``credit_return``
+     - 712, x = 2.27 to 177.28 um, every 0.246 um
+     - 712, x = 2.27 to 188.80 um, every 0.262 um
+   * - west pins, M4: ``ring_*``, ``tap_*``, ``scan_*``
+     - 46, y = 2.46 to 31.07 um, every 0.636 um
+     - 46, y = 2.51 to 32.94 um, every 0.676 um
+   * - supply pin shapes on the M8 and M9 straps (1.6 um every 6 um)
+     - 48 of VDD, 50 of VSS
+     - 52 of each
+   * - bumps assumed by the drop analysis
+     - eight, from 25 um in on a 50 um checkerboard
+     - twelve, VDD at (25, 25), (125, 25), (75, 75), (175, 75), (25, 125), (125, 125), VSS at the other six
+   * - clock insertion, ``clk``, slow and fast corner
+     - 289.2 and 179.2 ps
+     - 288.8 and 171.3 ps
+   * - power at the workload, typical corner
+     - 66.3 mW, 44.7 mW of it in the macros
+     - 67.6 mW, 44.7 mW of it in the macros
+   * - static drop with the core's bumps
+     - 1.73% VDD, 1.51% VSS
+     - 1.09% VDD, 1.01% VSS
+   * - spare cells
+     - 616 in 44 clusters, 3 taken (doc/spare_cells.csv)
+     - 672 in 48 clusters on 8 x 5 tiles, all free (doc/spare_cells_deep.csv)
+   * - scan chains
+     - 16 of 372 or 373 flops
+     - 16 of 426 or 427 flops
+
+Every pin keeps its side, layer and place in the order along its edge, and only the spacing changes, so a pin is found by its index along the edge in both outlines. The drop is measured with the twelve bumps above and stays well under the 2.4% share. Power hardly changes, since the macros draw their Liberty power whatever their depth.
+
+The timing models have the base's pins and arcs. ``mop_*`` leaves the block up to 10.5 ps later than on the base at the slow corner. On 28 setup arcs of ``fetch_start``, ``fetch_live`` and ``fetch_blk_valid`` the models read up to 20.6 ps less than flat timing of the layout at the slow corner and 10.5 ps less at the fast one, a fault of the models whose cause was not traced (runs/handoff-06.rst). The core must time those three ports flat, with the netlist and SPEF, or add 21 ps to their setup.
