@@ -97,7 +97,7 @@ Both models have 1,411 pins and 2,827 arcs, the base's pins and arcs (first tabl
 
 ``mop_*`` comes out 10.5 ps later than on the base at SS (``mop_blk_pc[46]``) and 4.8 ps later at FF, and the fetch setup reads 0.9 ps more at FF, so unlike the speed grade the derivative asks slightly more of the core than the base on those arcs. The cause was not traced.
 
-The models were compared with flat timing of the final layout on all 1,404 ports that have arcs, with the block's derate on the instance. Outputs agree within 1.17 ps at SS and 0.35 ps at FF, and every other input arc within 0.77 ps of the layout tool's flat timing, but 28 setup arcs at SS and 26 at FF on ``fetch_start``, ``fetch_live`` and ``fetch_blk_valid``. There the model reads up to 20.6 ps less than flat timing at SS (``fetch_live[19]``, ``fetch_start[6]``) and 10.5 ps less at FF, on paths through the window's adder chain into ``rest_q``. The layout tool and OpenROAD also differ by up to 19.4 ps on these inputs, and the model's largest fetch setup at SS is 6.0 ps under OpenROAD's flat figure (334.85 ps on ``fetch_blk_valid[0]``). The cause was not traced, so the integration notes tell the core to time these three ports flat or with 21 ps of margin. handoff-05 compared 30 port arcs and did not include these, so whether the base's and the grade's models share the error is not known.
+The models were compared with flat timing of the final layout on all 1,404 ports that have arcs, with the block's derate on the instance. Outputs agree within 1.17 ps at SS and 0.35 ps at FF, and every other input arc within 0.77 ps of the layout tool's flat timing, but 28 setup arcs at SS and 26 at FF on ``fetch_start``, ``fetch_live`` and ``fetch_blk_valid``. There the model reads up to 20.6 ps less than flat timing at SS (``fetch_live[19]``, ``fetch_start[6]``) and 10.5 ps less at FF, on paths through the window's adder chain into ``rest_q``. The layout tool and OpenROAD also differ by up to 19.4 ps on these inputs, and the model's largest fetch setup at SS is 6.0 ps under OpenROAD's flat figure (334.85 ps on ``fetch_blk_valid[0]``). For ``fetch_live[19]`` with zero port delays both timers give 951 to 952 ps of slack to ``rest_q[3]`` and the model 972 ps. The path runs through a chain of full adders in which the sum output of a cell follows its own carry output (FAx1, CON to SN), which other arcs do not do, but the error was not traced further, so the integration notes tell the core to time these three ports flat or with 21 ps of margin. handoff-05 compared 30 port arcs and did not include these, so whether the base's and the grade's models share the error is not known.
 
 Other views
 -----------
