@@ -18,7 +18,7 @@ What changed, and why:
 Status
 ~~~~~~
 
-``ifq_deep`` gave SIGNOFF PASS on its own, on a clean checkout of commit 04025a3 (runs/deep-05.rst), and every project script passed on its layout (runs/deep-04.rst). Its hand-off views were read back in handoff-06, where every SDC gave sign-off's slack within 0.001 ps.
+``ifq_deep`` gave SIGNOFF PASS on its own, on a clean checkout whose layout was built at commit 7beebaf and whose configuration is that of 04025a3 (runs/deep-05.rst), and every project script passed on its layout (runs/deep-04.rst). Its hand-off views were read back in handoff-06, where every SDC gave sign-off's slack within 0.001 ps.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ Known weaknesses
 
 * Detailed routing started with 66 gcell edges over capacity after repair, at the channel mouths and in the centre channels, as on the base; it ended with no violation. The one attempt aimed at the channel mouths' traffic, the banks turned to put their pins at the north end, stopped at the macro orientation check and was not run again (runs/deep-02.rst).
 * The bank row's phase against the tracks was chosen from two tried, by setup margin; the pitch, not the phase, removed the violations.
-* Two sign-off runs and CI together need more memory than the machine's 47 GB, and the kernel ended two runs (runs/deep-03.rst).
+* A sign-off run and CI together need more memory than the machine's 47 GB, and the kernel ended three sign-off runs that had CI or another sign-off run beside them (runs/deep-03.rst, deep-04.rst, deep-05.rst).
 * The derivative's timing models read up to 20.6 ps less setup than flat timing at the slow corner on 28 arcs of ``fetch_start``, ``fetch_live`` and ``fetch_blk_valid``, and the cause was not traced (runs/handoff-06.rst). The integration notes tell the core to time those ports flat or with 21 ps of margin. Whether the other levels' models share the fault is not known, since their read-backs compared 30 arcs that do not include these.
 * The derivative's views carry the cell name ``ifq``, as the others' do.
 * The entry's tag bit 6 takes bit 61, which is zero on the other levels, so a decoder built for the base that checks bits 63:61 for zero must not be used with ``ifq_deep``.

@@ -56,3 +56,4 @@ deep-02b,detailed routing of ifq_deep with the row at phase 0 (kept),21.2,0.0,17
 deep-03,first sign-off run of ifq_deep (bench runs and the fetch_valid port buffer failed; ended by lack of memory in the clock checks),,,,105,0,8565.1,65750
 deep-04,sign-off of ifq_deep on a clean checkout (SIGNOFF PASS; no area goal yet),27.2,0.0,15.1,98,0,8575.5,65940
 handoff-06,hand-off views of ifq_deep read back (models optimistic on 28 fetch setup arcs),,,,,,,
+deep-05,sign-off of ifq_deep with its area goal on a clean checkout (SIGNOFF PASS),27.2,0.0,15.1,98,0,8575.5,65940
