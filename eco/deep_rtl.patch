@@ -75,7 +75,7 @@
      wire        bist_data;
      wire        bist_check;
      wire [9:0]  bist_sel;
-@@ -240,7 +240,9 @@
+@@ -241,7 +241,9 @@
          .bist_start_sel     (bist_start_sel)
      );
  
@@ -102,7 +102,7 @@
      input  wire [91:0]  rec_wdata,
      output wire         q_room,
      output wire [2:0]   tags_freed,
-@@ -37,23 +37,23 @@
+@@ -38,24 +38,24 @@
      input  wire         bist_active,
      input  wire         bist_we,
      input  wire         bist_re,
@@ -125,6 +125,7 @@
      wire [3:0]   take_count;
      wire [2:0]   tags_released;
      wire [3:0]   credit_limit;
+     wire [14:0]  pair_ahead;
      wire [511:0] bank_data;
      wire [3:0]   blk_done;
 -    wire [39:0]  blk_end;
@@ -514,12 +515,13 @@
          end else begin
 --- a/rtl/ifq_dequeue.v
 +++ b/rtl/ifq_dequeue.v
-@@ -11,15 +11,15 @@
-     input  wire        core_go,
+@@ -14,16 +14,16 @@
      input  wire        bist_active,
+     input  wire [3:0]  pack_width,
  
 -    input  wire [9:0]  occupancy,
 +    input  wire [10:0] occupancy,
+     input  wire [14:0] pair_ahead,
      input  wire [3:0]  credit_limit,
      input  wire [3:0]  blk_done,
 -    input  wire [39:0] blk_end,
@@ -534,7 +536,7 @@
      output wire [3:0]  take_count,
      output wire [2:0]  tags_released,
      output reg  [2:0]  tags_freed,
-@@ -39,7 +39,7 @@
+@@ -46,7 +46,7 @@
      wire [3:0] stop_count [0:3];
      wire [3:0] stop_extra;
      wire [3:0] distance_low [0:3];
@@ -543,12 +545,12 @@
      reg  [3:0] count;
      reg  [2:0] freed;
      reg        extra;
-@@ -48,30 +48,30 @@
-     assign go = core_go & ~bist_active & ~flush;
- 
-     // Entries the group may take
--    assign queued = (occupancy[9:3] != 7'd0) ? 4'd8 : {1'b0, occupancy[2:0]};
-+    assign queued = (occupancy[10:3] != 8'd0) ? 4'd8 : {1'b0, occupancy[2:0]};
+@@ -106,30 +106,30 @@
+     // test of its upper bits still makes the last choice.
+     assign held_low = {1'b0, occupancy[2:0]};
+     assign packed_low = (held_low < pack_limit) ? held_low : pack_limit;
+-    assign queued = (occupancy[9:3] != 7'd0) ? pack_limit : packed_low;
++    assign queued = (occupancy[10:3] != 8'd0) ? pack_limit : packed_low;
      assign limit = (queued < credit_limit) ? queued : credit_limit;
  
      // Per tag from the head
@@ -584,7 +586,7 @@
              assign distance_low[ahead] = difference[3:0];
  
              // A done block ends at or before the tail, so its distance never
-@@ -137,22 +137,22 @@
+@@ -196,22 +196,22 @@
      // Head pointers
      // Every sum that the group can need is formed from the registers, and the
      // group size only selects one.
@@ -613,7 +615,7 @@
  
              assign head_tag_plus[step] = head_tag + TAGS;
          end
-@@ -184,8 +184,8 @@
+@@ -243,8 +243,8 @@
  
      always @(posedge clk) begin
          if (!rst_n || flush) begin
@@ -624,7 +626,7 @@
              tags_freed <= 3'd0;
          end else begin
              head <= head_next;
-@@ -207,7 +207,7 @@
+@@ -290,7 +290,7 @@
              group_head <= head[2:0];
              group_tag <= head_tag[2:0];
              group_tags <= counted;
@@ -911,7 +913,7 @@
      assign bist_mismatch = mismatch;
 --- a/rtl/ifq_queue.v
 +++ b/rtl/ifq_queue.v
-@@ -11,33 +11,33 @@
+@@ -14,10 +14,10 @@
      input  wire [3:0]   u_count,
      input  wire [511:0] u_entry,
  
@@ -924,7 +926,8 @@
 +    output wire [10:0]  occupancy,
      output reg          q_room,
      output wire [511:0] bank_data,
- 
+     output wire [14:0]  pair_ahead,
+@@ -25,28 +25,28 @@
      input  wire         bist_active,
      input  wire         bist_we,
      input  wire         bist_re,
@@ -937,7 +940,17 @@
  );
  
 -    wire [9:0] tail_next;
+-    reg  [8:0] pair_tail;
+-    wire [7:0] slot_pair;
+-    wire [7:0] slot_written;
+-    wire [7:0] near_pair;
+-    wire [7:0] far_pair;
 +    wire [10:0] tail_next;
++    reg  [9:0]  pair_tail;
++    wire [7:0]  slot_pair;
++    wire [7:0]  slot_written;
++    wire [7:0]  near_pair;
++    wire [7:0]  far_pair;
  
      assign occupancy = tail - head;
  
@@ -952,7 +965,19 @@
          else
              tail <= tail_next;
      end
-@@ -50,7 +50,7 @@
+@@ -57,9 +57,9 @@
+     // the tail, which drives the crossbar and lies on the dequeue loop.
+     always @(posedge clk) begin
+         if (!rst_n || flush)
+-            pair_tail <= 9'd0;
++            pair_tail <= 10'd0;
+         else
+-            pair_tail <= pair_tail + {5'd0, u_count};
++            pair_tail <= pair_tail + {6'd0, u_count};
+     end
+ 
+     genvar slot;
+@@ -81,7 +81,7 @@
          if (!rst_n || flush)
              q_room <= 1'b1;
          else
@@ -961,7 +986,7 @@
      end
  
      // Banks
-@@ -63,25 +63,27 @@
+@@ -94,35 +94,35 @@
              wire [2:0]  write_slot;
              wire        write_wrap;
              wire        write_enable;
@@ -973,6 +998,16 @@
              wire        read_active;
 -            wire [5:0]  read_row;
 +            wire [6:0]  read_row;
+             wire [2:0]  flag_slot;
+             wire        flag_wrap;
+-            wire [5:0]  flag_row;
+-            reg  [63:0] flags;
+-            reg  [63:0] flags_next;
+-            wire [5:0]  far_row;
++            wire [6:0]   flag_row;
++            reg  [127:0] flags;
++            reg  [127:0] flags_next;
++            wire [6:0]   far_row;
  
              // Write crossbar
              assign {write_wrap, write_slot} = {1'b0, INDEX} - {1'b0, tail[2:0]};
@@ -987,6 +1022,32 @@
 -            assign read_row = head[8:3] + {5'd0, read_wrap};
 +            assign read_active = read_enable & ({8'd0, read_slot} < occupancy);
 +            assign read_row = head[9:3] + {6'd0, read_wrap};
+ 
+             // Pair flags by row
+             // They are cleared in reset, so that an entry never written reads
+             // as single and no unknown reaches the dequeue.
+             assign {flag_wrap, flag_slot} = {1'b0, INDEX} - {1'b0, pair_tail[2:0]};
+-            assign flag_row = pair_tail[8:3] + {5'd0, flag_wrap};
++            assign flag_row = pair_tail[9:3] + {6'd0, flag_wrap};
+ 
+             always @* begin
+                 flags_next = flags;
+@@ -132,18 +132,20 @@
+ 
+             always @(posedge clk) begin
+                 if (!rst_n)
+-                    flags <= 64'd0;
++                    flags <= 128'd0;
+                 else
+                     flags <= flags_next;
+             end
+ 
+             // This bank's two entries of the sixteen from the head, as they
+             // stand after this edge
+-            assign far_row = read_row + 6'd1;
++            assign far_row = read_row + 7'd1;
+             assign near_pair[bank] = flags_next[read_row];
+             assign far_pair[bank] = flags_next[far_row];
  
 -            ifq_queue_ram u_ram (
 +            ifq_queue_ram #(
