@@ -1,6 +1,6 @@
 diff -ruN a/model/ifq_model.sv b/model/ifq_model.sv
---- a/model/ifq_model.sv	2026-12-21 20:17:15.800445275 +0000
-+++ b/model/ifq_model.sv	2026-12-21 20:17:15.812383807 +0000
+--- a/model/ifq_model.sv	2026-12-22 09:33:55.829029433 +0000
++++ b/model/ifq_model.sv	2026-12-22 09:33:55.830877109 +0000
 @@ -11,6 +11,10 @@
    localparam int E_TAKEN   = 58;
    localparam int E_ILLEGAL = 59;
@@ -44,8 +44,8 @@ diff -ruN a/model/ifq_model.sv b/model/ifq_model.sv
    endclass
  
 diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
---- a/tb/ifq_tb.sv	2026-12-21 20:17:15.796716625 +0000
-+++ b/tb/ifq_tb.sv	2026-12-21 20:17:15.808457229 +0000
+--- a/tb/ifq_tb.sv	2026-12-22 09:33:55.828083899 +0000
++++ b/tb/ifq_tb.sv	2026-12-22 09:33:55.829967933 +0000
 @@ -21,10 +21,16 @@
    localparam bit [3:0]  IR_BIST_STATUS = 4'b1001;
    localparam bit [3:0]  IR_SCAN_CFG    = 4'b1010;
@@ -64,9 +64,9 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
 +  localparam int        FULL_HELD_MIN   = 993;
 +  localparam int        FULL_HELD_MAX   = QUEUE_ENTRIES + 24 + 80;
  
-   typedef enum int {
-     TLR, RTI, SEL_DR, CAP_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPD_DR,
-@@ -180,6 +186,12 @@
+   // A new pack width reaches the core within six cycles, and a group selected
+   // then reaches the port two cycles later, so for ten cycles after a change
+@@ -197,6 +203,12 @@
    int          seen_next_entries;
    int          last_present_cycle;
  
@@ -79,7 +79,7 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
    // rate and latency
    bit          measure_on;
    longint      measure_insts;
-@@ -213,8 +225,12 @@
+@@ -230,8 +242,12 @@
  
    function automatic void item_presented(ifq_item_t item);
      model.item_done(item.block);
@@ -92,7 +92,7 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
        return;
      end
      presented_now++;
-@@ -226,6 +242,8 @@
+@@ -243,6 +259,8 @@
        seen_illegal = 1'b1;
      if (item.entry[E_NEXT])
        seen_next_entries++;
@@ -101,7 +101,7 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
      if (measure_on)
        measure_insts += item.insts;
      if (latency_on && !latency_done.exists(item.source)) begin
-@@ -316,15 +334,17 @@
+@@ -351,15 +369,17 @@
          slot_needed[slot] = 1'b1;
          slot_block[slot] = counted[k];
        end
@@ -121,7 +121,7 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
                            model.records[slot_block[s]].ckpt, slot_pc_now[38*s +: 38],
                            slot_ckpt_now[8*s +: 8]));
        end else if (slot_valid_now[s]) begin
-@@ -384,9 +404,9 @@
+@@ -419,9 +439,9 @@
        last_present_cycle = cycle;
  
      // Tags of blocks presented now are free for a transfer taken now
@@ -134,7 +134,7 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
        error($sformatf("%0d blocks hold tags at once", model.blocks_in_use));
  
      if (presented_now > credit_avail)
-@@ -1225,10 +1245,10 @@
+@@ -1377,10 +1397,10 @@
        end
        code.move_blocks(1'b1);
        feed_enable = 1'b1;
@@ -147,7 +147,7 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
          error($sformatf("only %0d tags in use when fetch stopped", model.blocks_in_use));
        credit_mode = round == 0 ? CREDIT_SLOW : round == 1 ? CREDIT_BURSTY : CREDIT_PROMPT;
        cycles(150);
-@@ -1241,7 +1261,7 @@
+@@ -1393,7 +1413,7 @@
      code.compressed_percent = 0;
      code.pair_percent = 0;
      code.start_at({34'($urandom()), 4'd1});
@@ -156,7 +156,7 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
      credit_mode = CREDIT_PROMPT;
      code.compressed_percent = 50;
      code.pair_percent = 10;
-@@ -1510,7 +1530,7 @@
+@@ -1706,7 +1726,7 @@
  
      // Queue full, so blocks sit in staging while the window waits
      credit_mode = CREDIT_HOLD;
@@ -165,22 +165,12 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
      credit_mode = CREDIT_PROMPT;
      run_traffic(60);
      drain("fusion stalls");
-@@ -1770,6 +1790,319 @@
+@@ -2041,6 +2061,314 @@
    endtask
  
    //--------------------------------------------------------------------------
 +  // Runs of the deep queue
 +  //--------------------------------------------------------------------------
-+
-+  function automatic int entries_waiting();
-+    int waiting;
-+
-+    waiting = 0;
-+    foreach (model.expected[k])
-+      if (!model.expected[k].zero)
-+        waiting++;
-+    return waiting;
-+  endfunction
 +
 +  // Entries that decode has not returned credits for. A half that waits for
 +  // its next parcel counts as the entry it will become.
@@ -430,6 +420,7 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
 +      "fill_queue": test_fill_queue();
 +      "wrap_tags": test_wrap_tags();
 +      "redirect_full": test_redirect_full();
++      "bist_reset": test_bist_reset();
 +      default:     error($sformatf("unknown test %s", test_name));
 +    endcase
 +
@@ -476,8 +467,12 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
 +    ring_rst_n = 1'b1;
 +    @(negedge tap_tck);
 +    tap_trst_n = 1'b1;
++    if (test_name == "reset_core")
++      captures_in_reset("reset before the second run", '0, 1'b0);
 +    @(posedge clk);
 +    core_release();
++    if (test_name == "reset_core")
++      answer_after_release("reset before the second run");
 +    wait_ready("restart");
 +  endtask
 +
@@ -485,7 +480,7 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
    // Start
    //--------------------------------------------------------------------------
  
-@@ -1818,6 +2151,10 @@
+@@ -2089,6 +2417,10 @@
      seen_zero_blocks = 0;
      seen_next_entries = 0;
      last_present_cycle = 0;
@@ -496,8 +491,8 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
      measure_on = 1'b0;
      measure_insts = 0;
      measure_cycles = 0;
-@@ -1914,30 +2251,11 @@
-     core_release();
+@@ -2195,31 +2527,11 @@
+       answer_after_release("reset from power-up");
      wait_ready("initial reset");
  
 -    case (test_name)
@@ -513,6 +508,7 @@ diff -ruN a/tb/ifq_tb.sv b/tb/ifq_tb.sv
 -      "fusion":    test_fusion();
 -      "tap_bist":  test_tap_bist();
 -      "ring":      test_ring();
+-      "bist_reset": test_bist_reset();
 -      default:     error($sformatf("unknown test %s", test_name));
 -    endcase
 -
