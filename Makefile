@@ -7,12 +7,11 @@ BUILD ?= build
 
 # Level: the base layout (ifq), the derivative (LEVEL=wide, ifq_wide), the
 # speed grade (LEVEL=900, ifq_900) or the deep derivative (LEVEL=deep,
-# ifq_deep), each in a build folder of its own. The derivative ifq_wide takes
-# the netlist of version 1.2's patched sources, which the ECO below also
-# builds; the speed grade synthesizes those sources afresh against its own
-# clock, and ifq_deep synthesizes them with the deeper queue's patch.
+# ifq_deep), each in a build folder of its own. Every level takes the patched
+# sources below: the base layout and ifq_wide share their netlist, the speed
+# grade synthesizes them afresh against its own clock, and ifq_deep
+# synthesizes them with the deeper queue's patch.
 LEVEL ?= base
-BASE_RESULTS = $(BUILD)/flow/results/asap7/ifq/base
 ifeq ($(LEVEL),wide)
 LEVEL_BUILD = $(BUILD)/wide
 SYNTH_DIR = $(BUILD)/eco/synth
@@ -35,7 +34,7 @@ FLOW_CONFIG = flow/config_deep.mk
 FLOW_SETTINGS = flow/config.mk flow/config_deep.mk
 else ifeq ($(LEVEL),base)
 LEVEL_BUILD = $(BUILD)
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR = $(BUILD)/eco/synth
 FLOW_CONFIG = flow/config.mk
 FLOW_SETTINGS = flow/config.mk
 else
@@ -44,7 +43,7 @@ endif
 SYNTH_NETLIST = $(SYNTH_DIR)/ifq.v
 # Sign-off name and sources of the level
 LEVEL_NAME = $(if $(filter base,$(LEVEL)),ifq,ifq_$(LEVEL))
-LEVEL_RTL_FILES = $(if $(filter wide,$(LEVEL)),$(ECO_RTL_FILES),$(if $(filter 900,$(LEVEL)),$(GRADE_RTL_FILES),$(if $(filter deep,$(LEVEL)),$(DEEP_RTL_FILES),$(RTL_FILES))))
+LEVEL_RTL_FILES = $(if $(filter 900,$(LEVEL)),$(GRADE_RTL_FILES),$(if $(filter deep,$(LEVEL)),$(DEEP_RTL_FILES),$(ECO_RTL_FILES)))
 FLOW_WORK = $(LEVEL_BUILD)/flow
 FLOW_VARIANT = $(LEVEL)
 RESULTS = $(FLOW_WORK)/results/asap7/ifq/$(FLOW_VARIANT)
@@ -76,14 +75,6 @@ all: place
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
-
-ifeq ($(LEVEL),base)
-$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIS) $(SYNTH_DIR) $(FLOW_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	cat $(SYNTH_DIR)/results.txt
-endif
 
 # Layout
 # A new netlist starts the layout afresh, so no stage of an older one is left behind.
@@ -210,7 +201,6 @@ check-spares-fails: $(RESULTS)/3_place.def
 # Spare cells of the final layout for metal-only fixes, compared by sign-off
 # with the committed copy in doc/
 SPARE_LIST = $(LEVEL_BUILD)/spares/spare_cells.csv
-BASE_SPARE_LIST = $(BUILD)/spares/spare_cells.csv
 
 spare-list: $(SPARE_LIST)
 
@@ -218,29 +208,25 @@ $(SPARE_LIST): $(RESULTS)/6_final.def scripts/spare_list.py
 	mkdir -p $(@D)
 	python3 scripts/spare_list.py $< $@
 
-# Metal-only ECO of version 1.2
-# The patches in eco/ change a copy of the RTL, model and bench, and the
-# copy's synthesis gives the netlist that the ECO is proved against. The
-# ECO script edits a copy of the base layout's final database on its spare
-# cells, routes the touched nets again, and writes the fill stage of the
-# flow variant eco, which the flow's final report and GDS steps then take.
+# Patched sources
+# The sources of every level are version 1.1's with the patches in eco/
+# applied to a copy of the RTL, model and bench: version 1.2's change, then
+# the mends of the pack-width bound, the ring capture in a core reset and
+# BIST_STATUS after a core reset, each with its bench checks. The copy's
+# synthesis is the netlist of the base layout and of ifq_wide. The metal-only
+# ECO of 1.2 on 1.1's layout (eco/eco.tcl, signoff/ifq_eco.toml) is not built
+# here, since the base outline is now laid out from these sources.
 ECO_BUILD = $(BUILD)/eco
 ECO_SOURCES = $(ECO_BUILD)/src
-ECO_PATCHES = eco/rtl.patch eco/bench.patch
+ECO_RTL_PATCHES = eco/rtl.patch eco/fix_rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/fix_rtl.patch eco/fix_bench.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/ifq.v
-ECO_RESULTS = $(BUILD)/flow/results/asap7/ifq/eco
-ECO_LOGS = $(BUILD)/flow/logs/asap7/ifq/eco
-ECO_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(abspath $(BUILD)/flow) DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=eco
-ECO_SPARE_USE = $(ECO_RESULTS)/spare_use.csv
-ECO_SPARE_LIST = $(ECO_BUILD)/spares/spare_cells.csv
 
-.PHONY: eco-sources eco-synth eco eco-spare-list
+.PHONY: eco-sources eco-synth
 eco-sources: $(ECO_SOURCES)/design.json
 eco-synth: $(ECO_NETLIST)
-eco: $(ECO_RESULTS)/6_final.gds
-eco-spare-list: $(ECO_SPARE_LIST)
 
 $(ECO_SOURCES)/design.json: design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.sv model/*.v) scripts/eco_design.py
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
@@ -251,38 +237,16 @@ $(ECO_SOURCES)/design.json: design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard t
 $(ECO_RTL_FILES): $(ECO_SOURCES)/design.json
 	@true
 
-$(ECO_NETLIST): $(ECO_SOURCES)/design.json $(FLOW_SDC_FILES) tools/synth.tcl
+# The netlist follows the RTL's patches alone, so that a change of the bench
+# does not start the layouts again.
+$(ECO_NETLIST): $(ECO_RTL_PATCHES) $(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl | $(ECO_SOURCES)/design.json
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(SYNTHESIS) $(ECO_SYNTH_DIR) $(FLOW_SDC) $(THREADS) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	cat $(ECO_SYNTH_DIR)/results.txt
 
-$(ECO_RESULTS)/6_1_fill.odb: $(BASE_RESULTS)/6_final.odb $(BASE_SPARE_LIST) eco/eco.tcl
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(BUILD)/flow/reports/asap7/ifq/eco $(BUILD)/flow/objects/asap7/ifq/eco
-	mkdir -p $(ECO_RESULTS)
-	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	ECO_SPARES=$(abspath $(BASE_SPARE_LIST)) ECO_SPARE_USE=$(abspath $(ECO_SPARE_USE)) \
-		$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco > /dev/null
-	grep '^ECO:' $(ECO_LOGS)/6_0_eco.log
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/final_prepare.tcl
-	$(ECO_FLOW) do-6_final.sdc do-6_report
-
-$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
-	@true
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
-	$(ECO_FLOW) do-gds
-
-$(ECO_SPARE_LIST): $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_1_fill.odb scripts/spare_list.py
-	mkdir -p $(@D)
-	python3 scripts/spare_list.py $< $@ --use $(ECO_SPARE_USE)
-
 # Speed grade ifq_900
-# Version 1.2's patched sources are copied into the grade's folder and
+# The patched sources are copied into the grade's folder and
 # synthesized for the grade's clock. The grade's design description gives
 # the bench that clock's period.
 GRADE_BUILD = $(BUILD)/900
@@ -309,14 +273,14 @@ $(GRADE_SOURCES)/design.json: design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard
 $(GRADE_RTL_FILES): $(GRADE_SOURCES)/design.json
 	@true
 
-$(GRADE_NETLIST): $(GRADE_SOURCES)/design.json $(GRADE_SDC_FILES) tools/synth.tcl
+$(GRADE_NETLIST): $(ECO_RTL_PATCHES) $(RTL_FILES) $(GRADE_SDC_FILES) tools/synth.tcl | $(GRADE_SOURCES)/design.json
 	mkdir -p $(@D)
 	SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) $(SYNTHESIS) $(@D) $(GRADE_SYNTH_SDC) $(THREADS) $(GRADE_RTL_FILES) \
 		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/results.txt
 
 # Derivative ifq_deep
-# Version 1.2's patched sources get the deeper queue's patch, and their bench
+# The patched sources get the deeper queue's patch, and their bench
 # and model get the derivative's, in a copy of their own. The copy's
 # register-file models replace the base's.
 DEEP_BUILD = $(BUILD)/deep
@@ -350,7 +314,7 @@ $(DEEP_RTL_FILES): $(DEEP_SOURCES)/design.json
 
 # The netlist follows the RTL's patches alone, so that a change of the
 # derivative's bench does not start its layout again.
-$(DEEP_NETLIST): $(ECO_PATCHES) eco/deep_rtl.patch $(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl | $(DEEP_SOURCES)/design.json
+$(DEEP_NETLIST): $(ECO_RTL_PATCHES) eco/deep_rtl.patch $(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl | $(DEEP_SOURCES)/design.json
 	mkdir -p $(@D)
 	MACRO_MASTERS="$(DEEP_MACROS)" $(SYNTHESIS) $(@D) $(FLOW_SDC) $(THREADS) $(DEEP_RTL_FILES) \
 		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -382,23 +346,66 @@ deep-bench-fails: $(ECO_SOURCES)/design.json $(DEEP_SOURCES)/design.json
 	grep 'fetch stopped with 64 tags in use, expected 127 or 128' $(DEEP_BENCH_ON_ECO)/work/wrap_tags.log
 	grep 'IDCODE reads 21f90001' $(DEEP_BENCH_ON_ECO)/work/tap_bist.log
 
-# The ECO's bench on the RTL of 1.1 must fail, in the two TAP runs and only
-# on the IDCODE value and the window_stalls count.
-ECO_BENCH_ON_BASE = $(ECO_BUILD)/bench_on_base
+# The bench of the mends on the RTL of 1.2, whose sources lack them, must
+# fail where it checks them and nowhere else: on the pack-width bound of
+# groups from a backlog, on the status bits after two captures in a core
+# reset, and, with the planted fault, on BIST_STATUS after a core reset.
+FIX_BENCH_ON_12 = $(ECO_BUILD)/bench_on_12
+FIX_BENCH_RUNS = workload branchy latency redirect credits reset_core reset_ring reset_tap rvc fusion tap_bist ring
+FIX_BENCH_FAILING = redirect credits reset_core reset_ring reset_tap fusion tap_bist ring
+FIX_BENCH_ERRORS = -e 'instructions at pack width [0-9]*, its last entry starts instruction' \
+	-e 'a capture in reset reads .*, expected the bits shifted in before it' \
+	-e 'a capture in reset is not answered with clear status bits'
 
-.PHONY: eco-bench-fails
-eco-bench-fails: $(ECO_SOURCES)/design.json
-	rm -rf $(ECO_BENCH_ON_BASE) && mkdir -p $(ECO_BENCH_ON_BASE)/tests
-	cp -r rtl model $(ECO_BENCH_ON_BASE)/
-	cp -r $(ECO_SOURCES)/tb $(ECO_BENCH_ON_BASE)/
-	cp tests/run_bench.sh $(ECO_BENCH_ON_BASE)/tests/
-	! BUILD_DIR=$(abspath $(ECO_BENCH_ON_BASE))/work $(ECO_BENCH_ON_BASE)/tests/run_bench.sh > $(ECO_BENCH_ON_BASE)/runs.log 2>&1
-	cat $(ECO_BENCH_ON_BASE)/runs.log
-	test "$$(grep -E '^[a-z_]+ +FAIL' $(ECO_BENCH_ON_BASE)/runs.log | cut -d' ' -f1 | tr '\n' ' ')" = "reset_tap tap_bist "
-	grep -h '^ERROR' $(ECO_BENCH_ON_BASE)/work/*.log | tee $(ECO_BENCH_ON_BASE)/errors.log
-	grep -q 'IDCODE reads 11f90001' $(ECO_BENCH_ON_BASE)/errors.log
-	grep -q 'window_stalls rose by' $(ECO_BENCH_ON_BASE)/errors.log
-	! grep -v -e 'IDCODE reads 11f90001' -e 'window_stalls' $(ECO_BENCH_ON_BASE)/errors.log
+.PHONY: fix-bench-fails
+fix-bench-fails: $(ECO_SOURCES)/design.json
+	rm -rf $(FIX_BENCH_ON_12) && mkdir -p $(FIX_BENCH_ON_12)/tests $(FIX_BENCH_ON_12)/fault/tests
+	cp -r rtl model $(ECO_SOURCES)/tb $(FIX_BENCH_ON_12)/
+	patch -s -p1 -d $(FIX_BENCH_ON_12) < eco/rtl.patch
+	cp tests/run_bench.sh $(FIX_BENCH_ON_12)/tests/
+	! BUILD_DIR=$(abspath $(FIX_BENCH_ON_12))/work BENCH_RUNS="$(FIX_BENCH_RUNS)" \
+		$(FIX_BENCH_ON_12)/tests/run_bench.sh > $(FIX_BENCH_ON_12)/runs.log 2>&1
+	cat $(FIX_BENCH_ON_12)/runs.log
+	test "$$(grep -E '^[a-z_]+ +FAIL' $(FIX_BENCH_ON_12)/runs.log | cut -d' ' -f1 | tr '\n' ' ')" = "$(FIX_BENCH_FAILING) "
+	grep -h '^ERROR' $(FIX_BENCH_ON_12)/work/*.log > $(FIX_BENCH_ON_12)/errors.log
+	grep -c 'at pack width' $(FIX_BENCH_ON_12)/errors.log
+	grep 'a capture in reset' $(FIX_BENCH_ON_12)/errors.log
+	! grep -v $(FIX_BENCH_ERRORS) $(FIX_BENCH_ON_12)/errors.log
+	cp -r $(FIX_BENCH_ON_12)/rtl $(FIX_BENCH_ON_12)/model $(FIX_BENCH_ON_12)/tb $(FIX_BENCH_ON_12)/fault/
+	patch -s -p1 -d $(FIX_BENCH_ON_12)/fault < tests/faults/ram_stuck_bit.patch
+	cp tests/run_bench.sh $(FIX_BENCH_ON_12)/fault/tests/
+	! BUILD_DIR=$(abspath $(FIX_BENCH_ON_12))/fault/work $(FIX_BENCH_ON_12)/fault/tests/run_bench.sh bist_reset \
+		> $(FIX_BENCH_ON_12)/fault/runs.log 2>&1
+	cat $(FIX_BENCH_ON_12)/fault/runs.log
+	grep -h '^ERROR' $(FIX_BENCH_ON_12)/fault/work/bist_reset.log | tee $(FIX_BENCH_ON_12)/fault/errors.log
+	grep -q 'BIST_STATUS reads 001 two TCK cycles after a core reset' $(FIX_BENCH_ON_12)/fault/errors.log
+	! grep -v 'two TCK cycles after a core reset .* expected 3fd or 000' $(FIX_BENCH_ON_12)/fault/errors.log
+
+# The run of BIST_STATUS after a core reset on the patched sources with the
+# planted fault in copies of the macro models, on the base and on ifq_deep:
+# BIST_STATUS must read the failing result or nothing at every phase.
+BIST_RESET_FAULT = $(ECO_BUILD)/bist_reset_fault
+DEEP_BIST_RESET_FAULT = $(DEEP_BUILD)/bist_reset_fault
+
+.PHONY: bist-reset-fault deep-bist-reset-fault
+bist-reset-fault: $(ECO_SOURCES)/design.json
+	rm -rf $(BIST_RESET_FAULT) && mkdir -p $(BIST_RESET_FAULT)/tests
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/model $(ECO_SOURCES)/tb $(BIST_RESET_FAULT)/
+	patch -s -p1 -d $(BIST_RESET_FAULT) < tests/faults/ram_stuck_bit.patch
+	cp tests/run_bench.sh $(BIST_RESET_FAULT)/tests/
+	BUILD_DIR=$(abspath $(BIST_RESET_FAULT))/work $(BIST_RESET_FAULT)/tests/run_bench.sh bist_reset \
+		|| { grep '^ERROR' $(BIST_RESET_FAULT)/work/bist_reset.log; exit 1; }
+	grep '^bist_reset' $(BIST_RESET_FAULT)/work/bist_reset.log
+
+deep-bist-reset-fault: $(DEEP_SOURCES)/design.json
+	rm -rf $(DEEP_BIST_RESET_FAULT) && mkdir -p $(DEEP_BIST_RESET_FAULT)/tests
+	cp -r $(DEEP_SOURCES)/rtl $(DEEP_SOURCES)/model $(DEEP_SOURCES)/tb $(DEEP_BIST_RESET_FAULT)/
+	patch -s -p4 -d $(DEEP_BIST_RESET_FAULT) < tests/faults/deep_ram_stuck_bit.patch
+	cp tests/run_bench.sh $(DEEP_BIST_RESET_FAULT)/tests/
+	BUILD_DIR=$(abspath $(DEEP_BIST_RESET_FAULT))/work MACRO_MODELS="$(DEEP_MACRO_MODELS)" \
+		$(DEEP_BIST_RESET_FAULT)/tests/run_bench.sh bist_reset \
+		|| { grep '^ERROR' $(DEEP_BIST_RESET_FAULT)/work/bist_reset.log; exit 1; }
+	grep '^bist_reset' $(DEEP_BIST_RESET_FAULT)/work/bist_reset.log
 
 # Proofs that stand in for the sign-off command's mutant proofs, which stop at
 # 20 s of CPU: each survivor's change, a patch in tests/cases, applied to a
@@ -524,8 +531,8 @@ own-checks: $(OWN_CHECKS)
 # corner, each corner in a session of its own so that the fast model keeps
 # the fast clock-to-output, then the SDC of each mode at each corner resolved
 # on the final layout, the GDS, and the chain description and spare list
-# traced from the final DEF. The final layout of 1.2 is the ECO's.
-# The derivative's views come from its own final layout, into its own folder.
+# traced from the final DEF. Each level's views come from its own final
+# layout, into its own folder.
 HANDOFF = $(LEVEL_BUILD)/handoff
 ifeq ($(LEVEL),wide)
 HANDOFF_FINAL = $(RESULTS)/6_final
@@ -540,8 +547,8 @@ HANDOFF_FINAL = $(RESULTS)/6_final
 HANDOFF_SPARE_USE =
 PICTURE = doc/layout_deep.png
 else
-HANDOFF_FINAL = $(ECO_RESULTS)/6_final
-HANDOFF_SPARE_USE = --use $(ECO_SPARE_USE)
+HANDOFF_FINAL = $(RESULTS)/6_final
+HANDOFF_SPARE_USE =
 PICTURE = doc/layout.png
 endif
 HANDOFF_MODES = func shift capture bist
@@ -588,17 +595,18 @@ $(PICTURE): $(HANDOFF_FINAL).def scripts/layout_picture.py
 		-r scripts/layout_picture.py
 
 # Sign-off
-# Every level is built from the RTL to GDS: the base layout of 1.1, the
-# ECO's layout of 1.2 on it, the derivative ifq_wide, the speed grade ifq_900
-# and the derivative ifq_deep. The drop analysis
-# gets the bumps over each final die. Then the sign-off command runs every
-# check in every mode on each, one run after another, since a whole run
-# takes about 30 GB. The own checks run on each final netlist and layout. An
+# Every level is built from the RTL to GDS: the base layout, the derivative
+# ifq_wide, the speed grade ifq_900 and the derivative ifq_deep. The drop
+# analysis gets the bumps over each final die. Then the sign-off command runs
+# every check in every mode on each, SIGNOFF_JOBS runs at a time, since a
+# whole run peaks at about 11 GB. The own checks run on each final netlist
+# and layout. An
 # own check whose target name leads a line of signoff/pending counts as
 # open, as the command counts its own pending items. Any other failure fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = ifq ifq_eco ifq_wide ifq_900 ifq_deep
+SIGNOFF_CONFIGS = ifq ifq_900 ifq_wide ifq_deep
+SIGNOFF_JOBS ?= 2
 WIDE_RESULTS = $(BUILD)/wide/flow/results/asap7/ifq/wide
 GRADE_RESULTS = $(BUILD)/900/flow/results/asap7/ifq/900
 DEEP_RESULTS = $(BUILD)/deep/flow/results/asap7/ifq/deep
@@ -634,24 +642,6 @@ WIDE_CHECK_SETTINGS = LEVEL=wide
 DEEP_CHECKS = check-floorplan check-final check-clock check-vt scan-sim xcheck
 DEEP_CHECK_SETTINGS = LEVEL=deep
 
-# The ECO's layout gets the chain, four-state, clock tree and SLVT checks,
-# and the floorplan check with its spares told apart by the ECO's list.
-ECO_CHECKS = check-final check-spares-eco-fails check-clock check-vt scan-sim xcheck
-ECO_CHECK_SETTINGS = CHECK_RESULTS=$(ECO_RESULTS) CHECK_LOGS=$(ECO_LOGS) SPARE_USE=$(ECO_SPARE_USE) \
-	SCAN_SIM=$(ECO_BUILD)/scan_sim XCHECK=$(ECO_BUILD)/xcheck XCHECK_RTL="$(ECO_RTL_FILES)"
-
-# The ECO's spare list with the window-stall gate swapped for the NAND2
-# beside it must fail: a taken spare still tied, and a free one connected.
-.PHONY: check-spares-eco-fails
-check-spares-eco-fails: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_1_fill.odb
-	mkdir -p $(ECO_BUILD)/spares
-	sed -f tests/cases/spare_use_swapped.sed $(ECO_SPARE_USE) > $(ECO_BUILD)/spares/use_swapped.csv
-	! CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_STAGE=placed SETTINGS=flow/config.mk \
-		SPARE_USE=$(ECO_BUILD)/spares/use_swapped.csv $(CHECK_FLOORPLAN) > $(ECO_BUILD)/spares/use_swapped.log 2>&1
-	grep '^FAIL  spare_ties' $(ECO_BUILD)/spares/use_swapped.log
-	grep '^ *taken spare_[0-9]*_nand2_0 is still tied' $(ECO_BUILD)/spares/use_swapped.log
-	grep '^ *free spare_[0-9]*_ao22_0/Y drives a load' $(ECO_BUILD)/spares/use_swapped.log
-
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
 $(error sign-off reads the layout from build/, so make signoff needs BUILD=build)
@@ -662,8 +652,7 @@ endif
 # two at a time.
 .PHONY: signoff-layouts
 signoff-layouts: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef signoff/ifq_bumps.toml $(SPARE_LIST) \
-		$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_NETLIST) $(ECO_SPARE_LIST) wide-layout grade-layout \
-		deep-layout
+		wide-layout grade-layout deep-layout
 
 # The own checks' make is named through CHECK_MAKE, not make's own variable,
 # so that a dry run (make -n signoff) prints this recipe instead of running
@@ -672,17 +661,19 @@ CHECK_MAKE = $(MAKE)
 
 signoff: signoff-layouts
 	@failed=0; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG \
+		sh -c 'signoff run signoff/CONFIG.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_CONFIG.log 2>&1; \
+			echo $$? > $(BUILD)/signoff_CONFIG.status'; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		echo "== sign-off of $$config"; \
 		log=$(BUILD)/signoff_$$config.log; \
-		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $$log 2>&1 || failed=1; \
 		grep -E '^(FAIL|OPEN|SIGNOFF)' $$log || { tail -20 $$log; failed=1; }; \
+		[ "$$(cat $(BUILD)/signoff_$$config.status)" = 0 ] || failed=1; \
 	done; \
-	for check in $(OWN_CHECKS) $(addprefix eco:,$(ECO_CHECKS)) $(addprefix wide:,$(WIDE_CHECKS)) $(addprefix 900:,$(GRADE_CHECKS)) \
+	for check in $(OWN_CHECKS) $(addprefix wide:,$(WIDE_CHECKS)) $(addprefix 900:,$(GRADE_CHECKS)) \
 			$(addprefix deep:,$(DEEP_CHECKS)); do \
 		echo "== $$check"; \
 		case $$check in \
-			eco:*) settings='$(ECO_CHECK_SETTINGS)';; \
 			wide:*) settings='$(WIDE_CHECK_SETTINGS)';; \
 			900:*) settings='$(GRADE_CHECK_SETTINGS)';; \
 			deep:*) settings='$(DEEP_CHECK_SETTINGS)';; \

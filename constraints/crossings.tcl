@@ -17,8 +17,10 @@ proc inner {kind pattern} {
 
 # Ring configuration into the core
 # The update toggle, the ring's reset level and the snapshot request pass
-# u_cfg.u_sync, and cfg_q loads the held configuration only after the toggle
-# has been synchronized.
+# u_cfg.u_sync. cfg_q loads the held configuration after a change of the
+# synchronized toggle or reset level, and once after each core reset without
+# waiting for either, which is safe only because software must not update or
+# reset the ring in the six clk cycles after rst_n rises.
 set ring_to_core [inner pins {u_cfg.u_sync.stage1*/D u_cfg.cfg_q*/D}]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to $ring_to_core
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core

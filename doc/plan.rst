@@ -38,7 +38,7 @@ A transfer accepted in cycle 0 moves through these stages. The number is the edg
    * - 6
      - Q
      - dequeue
-     - choose up to eight entries and the records they need, issue bank read addresses
+     - choose up to eight entries within the pack width and the records they need, issue bank read addresses
    * - 7
      - R
      - read crossbar
@@ -47,6 +47,8 @@ A transfer accepted in cycle 0 moves through these stages. The number is the edg
 The first entry is presented in the cycle after edge 7, so the latency with an empty queue is seven cycles against a limit of eight. The spare edge is kept for a split in U, should timing need it.
 
 The head-pointer loop (edges 2 and 3 share the window register) closes in one cycle: the window's head stays at index 0, boundary marking reads parcels 0 to 17 only, and the count and the new head select the shift of the whole window. Parcels carry pre-decoded bits, computed when they are appended, so that the loop does not decode opcodes.
+
+The dequeue in Q must keep each group within the pack width, a fused pair counting two, before the banks are read. So the queue keeps a pair flag for every entry in flops beside the banks (512 flags, 1,024 on ``ifq_deep``), written from U's entries ahead of the write crossbar, and hands the dequeue the flags of the sixteen entries from the head in every cycle. The dequeue registers the flags of the first seven entries from the next head, picked by the group's size as the next head is, and turns them into a limit in entries: the width less each pair that lies wholly inside it. Flags of the most recent entries alone would be cheaper but do not hold the rate. After a decode stall with fetch still streaming the queue stays full, and a limit that counts entries of unknown kind as pairs held straight-line code with one pair in ten instructions near four instructions a cycle until the next redirect.
 
 Units
 -----

@@ -12,7 +12,7 @@ export SDC_SOURCE       = $(SDC_FILE)
 export IFQ_CONSTRAINTS  = $(abspath $(dir $(SDC_FILE)))
 
 # Synthesis is run outside the flow, which takes the netlist as it is.
-export SYNTH_NETLIST_FILES ?= $(FLOW_DIR)/../build/synth/ifq.v
+export SYNTH_NETLIST_FILES ?= $(FLOW_DIR)/../build/eco/synth/ifq.v
 
 # Libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -53,7 +53,8 @@ export OR_SEED    = 1
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan
-# Die and core follow from the synthesized cell area (floorplan.tcl).
+# Die and core come from FLOORPLAN_DIE_UM, or else follow from the synthesized
+# cell area (floorplan.tcl).
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
@@ -65,6 +66,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 
 export FLOORPLAN_UTILIZATION = 0.46
 export FLOORPLAN_ASPECT      = 1.5
+# The die is the one fixed at the RTL freeze, sized then at 46% on a 3:2
+# core, and the mends since then add their cells to it.
+export FLOORPLAN_DIE_UM      = 179.55 121.23
 export CORE_MARGIN_UM        = 2.16
 export BANK_CHANNEL_UM       = 14.0
 export BANK_ROW_FRACTION     = 0.25

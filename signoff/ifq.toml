@@ -1,11 +1,13 @@
-# Sign-off configuration of Rosasite-IFQ
-# ifq_bumps.toml holds the supply feed points, written by scripts/bump_sources.py.
+# Sign-off configuration of Rosasite-IFQ in the base outline
+# The design is the patched copy of the sources that make eco-sources writes,
+# and the netlist is that copy's synthesis. ifq_bumps.toml holds the supply
+# feed points, written by scripts/bump_sources.py.
 include = ["signoff/ifq.limits.toml", "signoff/ifq_bumps.toml"]
-design = "design.json"
+design = "build/eco/src/design.json"
 patience = 2
 
 [files]
-synth = "build/synth/ifq.v"
+synth = "build/eco/synth/ifq.v"
 def = "build/flow/results/asap7/ifq/base/6_final.def"
 gds = "build/flow/results/asap7/ifq/base/6_final.gds"
 
@@ -81,7 +83,7 @@ reason = "BIST busy, done and fail bits into the TAP, through u_tap.u_status_syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.cfg_q"]
-reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchronized update toggle"
+reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchronized update toggle or ring reset level, and once after each core reset, in the six clk cycles after rst_n rises in which the specification forbids a ring update or ring reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -120,5 +122,7 @@ to_ns = "steady_end_ns"
 patch = "tests/faults/ram_stuck_bit.patch"
 fails = "bench"
 
-# The spare list handed over is the ECO's, with the spares it took, and
-# signoff/ifq_eco.toml compares it with the list rebuilt from that layout.
+# Spare cell list for metal-only fixes, as handed over
+[[rebuilt]]
+committed = "doc/spare_cells.csv"
+built = "build/spares/spare_cells.csv"

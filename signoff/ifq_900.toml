@@ -1,6 +1,6 @@
 # Sign-off configuration of the speed grade ifq_900
-# The function is version 1.2's, from the copy of the sources that make
-# grade-sources writes, synthesized afresh at 1,111 ps. Its design
+# The function is the base layout's, from the copy of the patched sources
+# that make grade-sources writes, synthesized afresh at 1,111 ps. Its design
 # description gives the bench that period. The layout is the grade's own, in
 # the base outline, whose area goal the limits hold.
 include = ["signoff/ifq_900.limits.toml", "signoff/ifq_900_bumps.toml"]
@@ -85,7 +85,7 @@ reason = "BIST busy, done and fail bits into the TAP, through u_tap.u_status_syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.cfg_q"]
-reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchronized update toggle"
+reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchronized update toggle or ring reset level, and once after each core reset, in the six clk cycles after rst_n rises in which the specification forbids a ring update or ring reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,6 +1,6 @@
 # Sign-off configuration of the derivative ifq_deep
-# The function is version 1.2's with a queue of 1,024 entries and 128 block
-# tags: the copy of the sources that make deep-sources patches, synthesized
+# The function is the base layout's with a queue of 1,024 entries and 128
+# block tags: the copy of the sources that make deep-sources patches, synthesized
 # afresh. The layout is the derivative's own, in an outline of its own.
 include = ["signoff/ifq_deep.limits.toml", "signoff/ifq_deep_bumps.toml"]
 name = "ifq_deep"
@@ -89,7 +89,7 @@ reason = "BIST busy, done and fail bits into the TAP, through u_tap.u_status_syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.cfg_q"]
-reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchronized update toggle"
+reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchronized update toggle or ring reset level, and once after each core reset, in the six clk cycles after rst_n rises in which the specification forbids a ring update or ring reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -116,7 +116,7 @@ reason = "BIST busy, done and fail bits into the TAP, through u_tap.u_status_syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.cfg_q"]
-reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchronized update toggle"
+reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchronized update toggle or ring reset level, and once after each core reset, in the six clk cycles after rst_n rises in which the specification forbids a ring update or ring reset"
 
 [[crossing]]
 scheme = "qualified"

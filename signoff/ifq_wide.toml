@@ -1,7 +1,7 @@
 # Sign-off configuration of the derivative ifq_wide
-# The function is version 1.2's: the patched copy of the sources that make
-# eco-sources writes, synthesized afresh. The layout is the derivative's own,
-# in the outline of the shorter slot.
+# The function is the base layout's: the patched copy of the sources that
+# make eco-sources writes, and its synthesis. The layout is the derivative's
+# own, in the outline of the shorter slot.
 include = ["signoff/ifq.limits.toml", "signoff/ifq_wide_bumps.toml"]
 name = "ifq_wide"
 design = "build/eco/src/design.json"
@@ -89,7 +89,7 @@ reason = "BIST busy, done and fail bits into the TAP, through u_tap.u_status_syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.cfg_q"]
-reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchronized update toggle"
+reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchronized update toggle or ring reset level, and once after each core reset, in the six clk cycles after rst_n rises in which the specification forbids a ring update or ring reset"
 
 [[crossing]]
 scheme = "qualified"
