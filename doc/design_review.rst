@@ -208,3 +208,43 @@ The plan of the derivative with the deeper queue (Rosasite-IFQ plan, Derivative 
      - low
      - Each level's settings name its bank and record masters (``BANK_MASTER``, ``RECORD_MASTER``), with the base's as defaults, and the released levels' final DEFs are rebuilt and compared with their recorded digests.
      - a rebuild of the four released layouts, with their DEF digests compared with route-10's (runs/masters-01.rst)
+
+Review of the mends of 1.5
+--------------------------
+
+The three mends of version 1.5 (pack width from a backlog, a second capture in a core reset, BIST_STATUS after a core reset) were reviewed against the specification and the patched RTL before their layouts were signed off, without running a flow. Five cases were worked through. Two are faults of cost or wording, which the documents now carry, and three were shown not to be faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The pair flags of the entries written at the edge at which the dequeue picks its next group would be missing if the flags were read from the flag registers, and a pair at the head of a queue that was empty one cycle before would be counted as one instruction.
+     - none
+     - No fix: the flags handed to the dequeue are taken from the values the flag registers take at that edge, so the entries written then are included.
+     - ``credits`` and ``fusion`` with the pack-width check in every cycle, which groups from an empty queue and from a backlog both meet
+   * - M2
+     - The pair flags, 512 flip-flops with their write and read muxes (1,024 on ``ifq_deep``), add about 466 um2 of cells to a die fixed at RTL freeze, so the floorplan utilization leaves its target band on every level.
+     - high
+     - No fix inside the fixed outlines: a cheaper limit from the flags of the last entries written holds straight-line code near four instructions a cycle after a decode stall (Rosasite-IFQ plan, Cycle budget). The miss is listed in ``signoff/pending`` with each level's figure.
+     - the floorplan check of each level
+   * - M3
+     - A capture made just before a core reset and answered just after it could seem to be answered twice, since the ring compares the synchronized acknowledge with its request.
+     - none
+     - No fix: the acknowledge toggle holds through the core reset, and the core answers only when the synchronized request differs from it, so each request is answered once.
+     - ``reset_core``, two captures in a reset from power-up and one after a snapshot read in traffic, each followed by a capture that the release answers
+   * - M4
+     - Done and fail cross into the TAP through the same synchronizer, but done passes one more flop, so a clear of both at one ``clk`` edge is seen by the TAP as done without fail for one TCK cycle.
+     - high
+     - The TAP holds a copy of the fail bits taken when done is first seen and shows it while done is seen.
+     - ``bist_reset`` with the planted fault, eight core resets over one TCK cycle (``make bist-reset-fault``, and on ``ifq_deep`` ``make deep-bist-reset-fault``)
+   * - M5
+     - A ring update that changes the pack width reaches the core within six ``clk`` cycles, and a group chosen in those cycles reaches the port two cycles later, so groups around a change follow either width.
+     - low
+     - The interface states that groups in the cycles after a ring update may follow the old width or the new one.
+     - the pack-width check, which takes the wider of the two widths for ten cycles after a change

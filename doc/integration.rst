@@ -6,7 +6,7 @@ Rosasite-IFQ is handed to core integration as a hard block with the views below.
 Views
 -----
 
-``make handoff`` writes the views from the final layout into ``build/handoff/``. In version 1.2 the final layout is the ECO's, made in metal alone on the layout of 1.1 (see Metal-only change of version 1.2). The parasitics are extracted first, in OpenROAD as sign-off extracts them. The abstract, the netlist and the two timing models are then written from the final database and those parasitics by the layout tool (``flow/handoff.tcl``), in one session a corner, so that neither model carries delays of the other corner. The GDS is the flow's own, copied, and the chain description and the spare list are traced from the final DEF. None of the views is committed, because each is rebuilt from the committed sources.
+``make handoff`` writes the views from the final layout into ``build/handoff/``. The final layout of the base outline is laid out from the patched sources of version 1.5, in the die of 1.1 (see Layout of version 1.5). The parasitics are extracted first, in OpenROAD as sign-off extracts them. The abstract, the netlist and the two timing models are then written from the final database and those parasitics by the layout tool (``flow/handoff.tcl``), in one session a corner, so that neither model carries delays of the other corner. The GDS is the flow's own, copied, and the chain description and the spare list are traced from the final DEF. None of the views is committed, because each is rebuilt from the committed sources.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ Views
      - ``scripts/scan_chains.py`` on the final DEF (see Scan chains)
    * - spare cells
      - ``spare_cells.csv``
-     - ``scripts/spare_list.py`` on the final DEF and the ECO's list of the spares it took (see Spare cells), also committed as doc/spare_cells.csv
+     - ``scripts/spare_list.py`` on the final DEF (see Spare cells), also committed as doc/spare_cells.csv
 
 The macros have a typical-only Liberty view, derated by 10% in every analysis, so every figure that rests on them is an estimate.
 
@@ -131,7 +131,7 @@ Clocks and resets
 
 The block's own tree is held to 350 ps of insertion delay and 80 ps of skew in the func and capture modes. The port budgets count from the mean arrival at the block's registers, not from the clock pin, so the core's tree must deliver ``clk`` to the block's pin that much earlier than to the registers it talks to. The timing models carry the tree, so the core sees this directly when it times with them. ``ring_clk`` and ``tap_tck`` are asynchronous to ``clk`` and to each other in every mode except scan shift, where the tester drives ``clk`` and ``ring_clk`` together at 100 MHz.
 
-Each reset acts on its own domain only (Rosasite-IFQ interface, Resets), so the three can be applied in any order. At power-up all three must be asserted: ``rst_n`` may assert without a clock, and its release is synchronized on ``clk``; ``ring_rst_n`` is sampled on ``ring_clk`` like the other ring inputs, so ``ring_clk`` must run for at least one edge while it is low; ``tap_trst_n`` is asynchronous and works with ``tap_tck`` stopped. The usual order is to release the ring first, write the configuration through it, and then release the core, because the core loads the ring's configuration at the release of each core reset.
+Each reset acts on its own domain only (Rosasite-IFQ interface, Resets), so the three can be applied in any order, with one limit. The ring must not be updated or reset within six ``clk`` cycles after ``rst_n`` rises, because the core loads the ring's configuration once in those cycles and does not reload its credit count until the next core reset. At power-up all three must be asserted: ``rst_n`` may assert without a clock, and its release is synchronized on ``clk``; ``ring_rst_n`` is sampled on ``ring_clk`` like the other ring inputs, so ``ring_clk`` must run for at least one edge while it is low; ``tap_trst_n`` is asynchronous and works with ``tap_tck`` stopped. The usual order is to release the ring first, write the configuration through it, and then release the core, because the core loads the ring's configuration at the release of each core reset.
 
 After its reset the ring holds the defaults: all three fusions on, a pack width of 8 and 48 initial credits. The core starts its credit count at ``init_credits`` when it leaves reset, so decode must start with the same count, and returns one credit for each entry it receives. A new ``init_credits`` takes effect at the next core reset only. The core raises ``fetch_ready`` within eight cycles of the release.
 
@@ -312,7 +312,7 @@ The ten macros are tested by a March C- engine on ``clk`` (``u_bist``), started 
      - one bit, captures 0
      - 1
 
-The IDCODE reads ``0x11F90001``:
+The IDCODE reads ``0x21F90001``, and ``0x21F91001`` on ``ifq_deep``:
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +322,10 @@ The IDCODE reads ``0x11F90001``:
      - value
    * - 31:28
      - version
-     - ``0x1``
+     - ``0x2``
    * - 27:12
      - part number
-     - ``0x1F90``
+     - ``0x1F90``, and ``0x1F91`` on ``ifq_deep``
    * - 11:1
      - manufacturer
      - ``0x000``, to be replaced by the chip's JEDEC code
@@ -347,7 +347,7 @@ BIST_CTRL and SCAN_CFG capture their current value in Capture-DR and take the sh
      - reset
    * - 0
      - run
-     - an Update-DR that turns it from 0 to 1 starts a run
+     - an Update-DR that turns it from 0 to 1 starts a run, unless a run is busy
      - 0
    * - 10:1
      - select
@@ -374,7 +374,7 @@ BIST_CTRL and SCAN_CFG capture their current value in Capture-DR and take the sh
      - bit 2 + i is set when a read of macro i differed from the value written. It reads 0 until done is seen.
      - 0
 
-BIST_STATUS is taken from the core through synchronizers on TCK, and done takes one stage more than the other bits, so a capture shows either a finished result or none. A core reset clears the status and stops a run in progress. A TAP reset does not clear a finished result, which reads again from the next TCK cycle.
+BIST_STATUS is taken from the core through synchronizers on TCK, and the fail bits are shown only with done, so a capture shows either a finished result or none. A core reset stops a run in progress and clears the status. A capture around the reset reads either the finished result or ``0x000``, never done without the fail bits of a run that failed. A TAP reset does not clear a finished result, which reads again from the next TCK cycle.
 
 .. list-table:: SCAN_CFG
    :header-rows: 1
@@ -510,7 +510,7 @@ The core must be out of reset and idle, with ``scan_mode`` and ``scan_en`` low. 
      - 1 1 1 1 1 1 1 1 1 1 1
      - 0 0 0 0 0 0 0 0 0 0 0
    * - 1, 1
-     - Exit1-DR, Update-DR (the run starts at this edge)
+     - Exit1-DR, Update-DR
      - 1, 0
      -
      -
@@ -550,7 +550,7 @@ The core must be out of reset and idle, with ``scan_mode`` and ``scan_en`` low. 
      -
      -
 
-The run starts about five ``clk`` cycles after Update-DR and lasts 644, and done reaches the TAP three TCK cycles after it rises. At 800 MHz and a 25 MHz TCK, done is seen 24 TCK cycles after Update-DR, which the simulation also shows. The sequence waits that long in Run-Test/Idle, and the instruction scan adds twelve cycles of margin before Capture-DR. With a slower ``clk`` the wait grows with its period. A tester may instead read BIST_STATUS until done is 1, since it reads busy with no result while the run lasts.
+The run starts about five ``clk`` cycles after the rising edge of TCK that leaves Update-DR and lasts 644, and done reaches the TAP three TCK cycles after it rises. At 800 MHz and a 25 MHz TCK, done is seen 24 TCK cycles after that edge, which the simulation also shows. The sequence waits that long in Run-Test/Idle, and the instruction scan adds twelve cycles of margin before Capture-DR. With a slower ``clk`` the wait grows with its period. A tester may instead read BIST_STATUS until done is 1, since it reads busy with no result while the run lasts.
 
 Before the next run the run bit must go back to 0: load BIST_CTRL again and shift in ``0 1 1 1 1 1 1 1 1 1 1``. TDO then shows the old value, all ones.
 
@@ -566,7 +566,7 @@ Before the next run the run bit must go back to 0: load BIST_CTRL again and shif
    * - macros 0 to 7 failed, 8 and 9 passed
      - ``0x3FD``
      - 1 0 1 1 1 1 1 1 1 1 0 0
-   * - no run since the last core reset, or a run stopped by a core reset
+   * - no run since the last core reset, a run stopped or a result cleared by a core reset, or, for one TCK cycle, a run that has just ended
      - ``0x000``
      - 0 0 0 0 0 0 0 0 0 0 0 0
 
@@ -575,7 +575,7 @@ The failing case is what a tester reads with the planted fault of ``tests/faults
 Spare cells
 -----------
 
-The block carries 616 spare cells in 44 clusters for logic fixes in metal alone (Rosasite-IFQ plan, Spare cells). Each cluster ``spare_NN`` holds the cells below, named ``spare_NN_KIND_I``, with a TIELO cell ``spare_NN_tie_low`` on the net ``spare_NN_low`` and a TIEHI cell ``spare_NN_tie_high`` on ``spare_NN_high``. In version 1.1 every spare input is on one of those two nets and every spare output is open. Version 1.2 takes three of them (see Metal-only change of version 1.2). All spares are RVT.
+The block carries 616 spare cells in 44 clusters for logic fixes in metal alone (Rosasite-IFQ plan, Spare cells). Each cluster ``spare_NN`` holds the cells below, named ``spare_NN_KIND_I``, with a TIELO cell ``spare_NN_tie_low`` on the net ``spare_NN_low`` and a TIEHI cell ``spare_NN_tie_high`` on ``spare_NN_high``. Every spare input is on one of those two nets and every spare output is open: no spare is taken in version 1.5. All spares are RVT.
 
 .. list-table::
    :header-rows: 1
@@ -629,91 +629,16 @@ The block carries 616 spare cells in 44 clusters for logic fixes in metal alone 
      - 44
      - D, CLK low, SETN and RESETN high
 
-doc/spare_cells.csv gives every spare and tie cell with its cluster, lower left corner in um and orientation in the final layout, and its use: ``free``, ``tie``, or the function and output net that an ECO gave it. It is generated by ``scripts/spare_list.py`` from the ECO's final DEF and the ECO's list of the spares it took (``make eco-spare-list``), and sign-off compares the committed copy with the one built from the sources, so the two cannot drift apart. The same file is among the hand-off views.
+doc/spare_cells.csv gives every spare and tie cell with its cluster, lower left corner in um and orientation in the final layout, and its use: ``free``, ``tie``, or the function and output net that an ECO gave it. It is generated by ``scripts/spare_list.py`` from the final DEF (``make spare-list``), and sign-off compares the committed copy with the one built from the sources, so the two cannot drift apart. The same file is among the hand-off views.
 
 In a metal ECO the fix takes the nearest free spare of the kind it needs, moves its inputs from the tie net to the new nets and connects its output. The database marks every spare, tie cell and tie net dont_touch, and that mark must be cleared on the cells that an ECO uses. A spare flop needs its clock pin connected to a leaf net of the core clock tree beside its cluster, which adds one clock pin to that buffer's load and a few picoseconds to its sinks, so clock skew must be checked again. The asynchronous set and reset of ``dffr`` are active low and stay on the TIEHI net unless the fix needs them. Spare flops are not scanned, so a fix that adds state lowers the stuck-at coverage by the faults of that flop and its cone.
 
-Metal-only change of version 1.2
---------------------------------
+Layout of version 1.5
+---------------------
 
-Version 1.2 makes two changes to the specification in metal alone (Rosasite-IFQ interface, Configuration and status ring and Test access port). ``window_stalls`` no longer counts the 644 stall cycles of a BIST run, and IDCODE reads version 2, ``0x21F90001``. Every cell of 1.1 stands where it was, with its size, and three spare cells carry the new logic. The RTL, bench and reference model of 1.1 stay as they are, and the changes to them are patches in ``eco/`` that ``make eco-sources`` applies to a copy under ``build/eco/src``. Synthesis of that copy (``make eco-synth``) gives the netlist against which sign-off proves the ECO's layout.
+Version 1.2 was made in metal alone on 1.1's layout, with three spare cells. Version 1.5 mends three faults at the ports (Rosasite-IFQ release notes, Version 1.5), and the pack-width mend adds 512 flip-flops of pair flags, which no set of spares can carry. So the base outline is laid out anew from the patched sources, 1.2's change and the mends, in the die of 1.1 (179.55 x 121.23 um) with its pins, bumps and macro places, and every spare is free again. The RTL, bench and reference model of 1.1 stay as they are, and the changes to them are patches in ``eco/`` that ``make eco-sources`` applies to a copy under ``build/eco/src``. Synthesis of that copy (``make eco-synth``) gives the netlist of the base outline and of ``ifq_wide``.
 
-``eco/eco.tcl`` (``make eco``) edits a copy of 1.1's final database, which make rebuilds from the committed scripts. It checks the structure around each edit, takes the nearest free spare of each kind from the spare list of 1.1, makes the connections below, rips up and routes again exactly the nets whose pins changed, and writes the fill stage of the flow variant ``eco``. The flow's final report and GDS steps then make ``build/flow/results/asap7/ifq/eco/6_final.*``. The script logs every spare it takes, every pin it disconnects and every connection it makes. ``signoff/ifq_eco.toml`` signs the ECO off against the same limits, with the patched sources and the ECO's netlist and layout.
-
-The logic
-~~~~~~~~~
-
-The counter's increment is ``go_q`` and not ``ready_q`` (net ``u_cfg._0450_`` from the AND2 ``u_cfg._1256_``). It feeds bit 0 and the carry into bit 1. A spare flop samples the BIST engine's busy bit in true polarity (net ``net4350``, ``u_bist.busy_q`` through an inverter, where the TAP's status synchronizer also samples it). It is clocked from ``clknet_leaf_50_clk``, the leaf of ``u_bist.busy_q`` itself, so that the hold check between the two sees no skew. Its QN, the inverted busy bit of the cycle before, gates the increment in a spare AO22 whose second product stays tied low, and both loads of the increment move to the AO22's output. That is ``go_q & ~fetch_ready & ~busy_seen`` of the patched RTL.
-
-Under IDCODE, bits 28 and 29 of the data register capture constants. The capture term of bit 28 (input C of its AO221, net ``u_tap._195_``, which is Capture-DR with IDCODE selected) is tied low on the nearest cluster's TIELO net. A second spare AO22, with both second inputs on the TIEHI net, adds that term to the next state of bit 29.
-
-.. list-table:: Spares taken
-   :header-rows: 1
-
-   * - instance
-     - cell
-     - function
-     - inputs
-     - output net
-   * - ``spare_12_dff_0``
-     - DFFHQNx1
-     - BIST busy bit of the cycle before, inverted
-     - D ``net4350``, CLK ``clknet_leaf_50_clk``
-     - ``eco_busy_seen_n``
-   * - ``spare_12_ao22_0``
-     - AO22x1
-     - window-stall increment without the stalls of a BIST run
-     - A1 ``u_cfg._0450_``, A2 ``eco_busy_seen_n``, B1 and B2 ``spare_12_low``
-     - ``eco_window_stall``, to ``u_cfg._1323_/A1`` and ``u_cfg._1257_/B``
-   * - ``spare_01_ao22_0``
-     - AO22x1
-     - next state of IDCODE bit 29
-     - A1 ``u_tap._200_``, B1 ``u_tap._195_``, A2 and B2 ``spare_01_high``
-     - ``eco_idcode_bit29``, to ``u_tap.dr_shift[29]/D``
-
-``u_tap._375_/C`` moves from ``u_tap._195_`` to ``spare_01_low``. 613 spares stay free: every kind in all 44 clusters, except the AO22 of clusters 01 and 12 and the DFFHQN of cluster 12.
-
-Nets, layers and clock tree
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each edited pin changes its old net and its new one. The sixteen pin edits touch eleven nets: the three new ones, ``u_cfg._0450_``, ``net4350``, ``clknet_leaf_50_clk``, ``u_tap._195_``, ``u_tap._200_``, and the tie nets ``spare_12_low``, ``spare_01_low`` and ``spare_01_high``. These are the only nets whose wires are taken up, so sign-off's goal bounds the rerouted nets at eleven, and added, removed, moved and resized cells at zero.
-
-The router put the eleven nets on M1 to M6 with vias V1 to V5, in 3 s of detailed routing with no violation. M7, M8 and M9 and the vias V6 to V9 are unchanged, and sign-off's frozen check holds them. The clock tree keeps its cells and places. Its leaf ``clknet_leaf_50_clk`` gains the spare flop as one sink, which the frozen check lists as its one allowed change.
-
-Slack and clocks
-~~~~~~~~~~~~~~~~
-
-.. list-table:: Before and after the ECO, sign-off's figures (ps)
-   :header-rows: 1
-
-   * - figure
-     - 1.1 (route-07)
-     - 1.2 ECO (route-08)
-   * - setup, slow corner, func, capture and bist
-     - +32.6
-     - +32.6
-   * - hold, fast corner, all modes
-     - +12.7
-     - +11.8
-   * - hold at ``spare_12_dff_0/D``, fast corner
-     -
-     - +14.8
-   * - setup at ``spare_12_dff_0/D``, slow corner
-     -
-     - +1116.6
-   * - hold at ``u_tap.dr_shift[28]/D`` and ``[29]/D``, fast corner
-     -
-     - +37.9 and +70.3
-   * - clock insertion and skew, func, slow corner
-     - 289.2 and 34.1
-     - 289.2 and 34.1
-
-The worst hold path is the same in both, ``fetch_data[171]`` to ``u_front.u_input.data_q[171]``. It lost 0.9 ps because the port budgets count from the register nearest the clock's mean arrival, and the new sink moved that choice at FF from ``u_back.u_output.g_lane[6].entry[57]`` to ``g_lane[1].entry[0]``, whose clock arrives 0.9 ps earlier.
-
-Testing
-~~~~~~~
-
-The patched bench checks the exact ``window_stalls`` count between two status reads around a BIST run with window stalls before and after it, and reads IDCODE ``0x21F90001`` (Testbench, Version 1.2). On 1.1's RTL it fails in ``reset_tap`` and ``tap_bist``, on the IDCODE value and the ``window_stalls`` count alone (``make eco-bench-fails``, also in CI). The ECO's sign-off runs the bench, BIST included, on its final netlist, and proves that netlist equal to the synthesis of the patched RTL. The spare flop is not on a scan chain, so stuck-at faults on it and on the AO22 it drives are not covered by scan patterns.
+The script of 1.2's metal-only change, ``eco/eco.tcl``, and its sign-off configuration, ``signoff/ifq_eco.toml``, stay in the tree for reference. They edit 1.1's layout by the names that synthesis and repair gave its nets, and they run at commit e8a6bb4 (``make eco`` there), not on the present build.
 
 Power
 -----

@@ -181,6 +181,8 @@ Clocks, resets and test
      - 16 each
      - sixteen scan chains; outputs are tied low in the RTL and connected when the chains are stitched
 
+Outside scan shift, ``clk`` may run at any rate from 500 MHz up to the rate in the table, and ``ring_clk`` and ``tap_tck`` at any rate up to theirs, in any phase to one another.
+
 Instructions and blocks
 -----------------------
 
@@ -190,7 +192,7 @@ Parcels and boundaries
 Live parcels form one stream in the order of acceptance, block 0 before block 1 and low offsets first. Two neighbouring parcels of the stream are *joined* when the second lies at the address right after the first:
 
 * within a block, when the second's offset is the first's plus one,
-* across blocks, when the second block *follows on*: it is the next live block after the first, its PC[38:5] equals the first block's PC[38:5] plus one, the first block's ``fetch_taken`` bit is clear, the first parcel is at offset 15 and the second at offset 0.
+* across blocks, when the second block *follows on*: it is the next live block after the first, its PC[38:5] equals the first block's PC[38:5] plus one, modulo 2^34, the first block's ``fetch_taken`` bit is clear, the first parcel is at offset 15 and the second at offset 0.
 
 The first parcel after a redirect or a reset joins nothing. Instructions are found from the start of the stream: a parcel whose bits [1:0] are ``11`` starts a 32-bit instruction and any other parcel a compressed one. A 32-bit instruction takes the next parcel when that parcel is joined to it. When the next parcel is not joined, the first half goes out alone as an entry with the illegal flag set, and the next parcel starts a new instruction. While the next parcel has not arrived, the half waits, unless it is the last live parcel of a block whose ``fetch_taken`` bit is set, in which case it goes out alone at once.
 
@@ -225,7 +227,7 @@ Two neighbouring instructions are fused into one entry when both lie wholly with
      - ``srli rd, rd, sh2``
      - sh2 in bits [5:0]
 
-Both instructions are taken after expansion, so ``c.lui a0`` followed by ``c.addi a0`` fuses, and so does ``auipc ra`` followed by ``c.jalr ra``. Pairs are formed greedily in program order: an instruction that is the second of a pair never starts another. Fusion is a function of the instruction stream and the configuration alone. It never depends on when blocks arrive, on stalls or on where a group of eight ends. A pair that starts in the last lane of a group is delivered whole in that lane and counts as two instructions.
+Both instructions are taken after expansion, so ``c.lui a0`` followed by ``c.addi a0`` fuses, and so does ``auipc ra`` followed by ``c.jalr ra``. Pairs are formed greedily in program order: an instruction that is the second of a pair never starts another. Fusion is a function of the instruction stream and the configuration alone. It never depends on when blocks arrive, on stalls or on where a group ends. A pair that starts in the last lane of a group is delivered whole in that lane and counts as two instructions.
 
 Macro-op entry
 ~~~~~~~~~~~~~~
@@ -286,9 +288,10 @@ In each cycle the block presents a group: between 0 and 8 entries in lanes 0 upw
 
 * holds entries of at most four consecutive tags, counting the zero-length blocks among them and, when an entry has its ``next`` bit set, the tag after it,
 * presents in slot ``tag mod 4`` the record of every tag that it counts, so that each entry's record, and for a ``next`` entry the next block's record too, is in the same cycle's slots,
-* presents no more entries than the credits allow (`Credits`_).
+* presents no more entries than the credits allow (`Credits`_),
+* holds at most ``pack_width`` instructions, a fused pair counting two, or ``pack_width`` + 1 when its last entry is a pair whose first instruction is the last one allowed (`Configuration and status ring`_).
 
-An entry is presented exactly once. A record is presented in every group that counts its tag, so a block whose entries span two groups is presented twice. Every zero-length block is presented exactly once, in a group that counts it, after the entries of the blocks before it and before those of the blocks after it. A group may hold only records, with ``mop_valid`` at zero.
+An entry is presented exactly once. A record is presented in every group that counts its tag, so a block whose entries span two groups is presented twice. Every zero-length block is presented exactly once, in a group that counts it, after the entries of the blocks before it and before those of the blocks after it.
 
 Where a group ends is free within these rules. A testbench should compare the stream of entries and the records that each entry names, not the cycle in which they come.
 
@@ -324,7 +327,7 @@ The macro-op queue holds 512 entries. The block stops taking instructions from i
 Configuration and status ring
 -----------------------------
 
-The ring is one segment of a daisy chain of shift registers on ``ring_clk``. In a cycle with ``ring_shift`` high the segment shifts by one bit toward ``ring_sout``: bit 0 leaves on ``ring_sout`` and ``ring_sin`` enters at the top bit. ``ring_sout`` is bit 0 of the shift register at all times. ``ring_capture`` loads the shift register with the current configuration and requests a status snapshot from the core, whose bits are loaded when it arrives, no later than six ``ring_clk`` cycles after the capture. Shifting must wait until then, because a snapshot that arrives after shifting has begun is dropped. ``ring_update`` copies the configuration bits of the shift register into the configuration, which reaches the core within six ``clk`` cycles. The three controls are exclusive; when more than one is high, update wins over capture, and capture over shift.
+The ring is one segment of a daisy chain of shift registers on ``ring_clk``. In a cycle with ``ring_shift`` high the segment shifts by one bit toward ``ring_sout``: bit 0 leaves on ``ring_sout`` and ``ring_sin`` enters at the top bit. ``ring_sout`` is bit 0 of the shift register at all times. ``ring_capture`` loads the shift register with the current configuration and requests a status snapshot from the core, whose bits are loaded when it arrives, no later than six ``ring_clk`` cycles after the capture (for a capture during a core reset, see `Resets`_). Shifting must wait until then, because a snapshot that arrives after shifting has begun is dropped. ``ring_update`` copies the configuration bits of the shift register into the configuration, which reaches the core within six ``clk`` cycles. A group presented in the ten ``clk`` cycles after an update that changes ``pack_width`` may keep to the old width or to the new one. The three controls are exclusive; when more than one is high, update wins over capture, and capture over shift.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +351,7 @@ The ring is one segment of a daisy chain of shift registers on ``ring_clk``. In 
    * - [6:3]
      - ``pack_width``
      - 8
-     - most instructions counted into one group, 1 to 8; 0 and values above 8 mean 8
+     - most instructions in one group, a fused pair counting two, 1 to 8; 0 and values above 8 mean 8. A pair whose first instruction is the last allowed one comes whole, so a group can hold ``pack_width`` + 1.
    * - [13:7]
      - ``init_credits``
      - 48
@@ -386,7 +389,7 @@ The ring is one segment of a daisy chain of shift registers on ``ring_clk``. In 
      - 0
      - status, sticky: a transfer was accepted with no live parcel in either block
 
-Status counters count in the core and wrap at 2^32. ``window_stalls`` counts a cycle when the core has loaded its configuration, ``fetch_ready`` is low, and the BIST engine was not busy in the cycle before. ``fetch_ready`` follows the engine's busy bit one cycle late, so exactly the 644 stall cycles of each BIST run are left out, and every other stall counts, including one in the first cycle of a run. For example, a run started with the core idle and ``fetch_ready`` high leaves the counter where it was. This rule applies from version 1.2. In version 1.1 the counter also counts the stall cycles of BIST runs. Writes to status bits are ignored. When the pack-width limit ends a group, the fusion rule above still holds: an instruction that could start a pair in the last allowed lane waits for its partner, or takes it into that lane.
+Status counters count in the core and wrap at 2^32. ``window_stalls`` counts a cycle when the core has loaded its configuration, ``fetch_ready`` is low, and the BIST engine was not busy in the cycle before. ``fetch_ready`` follows the engine's busy bit one cycle late, so exactly the 644 stall cycles of each BIST run are left out, and every other stall counts, including one in the first cycle of a run. For example, a run started with the core idle and ``fetch_ready`` high leaves the counter where it was. This rule applies from version 1.2. In version 1.1 the counter also counts the stall cycles of BIST runs. Writes to status bits are ignored.
 
 Test access port
 ----------------
@@ -421,9 +424,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction r
      - one bit, captures 0
      - 1
 
-The IDCODE is version 2 from version 1.2 of the block (version 1, ``0x11F90001``, in version 1.1), part number ``0x1F90``, and a manufacturer field of zero, which chip integration replaces. BIST_CTRL and SCAN_CFG capture their current values. A BIST run starts when an Update-DR of BIST_CTRL turns the run bit from 0 to 1; the run bit must be cleared before the next run. Macros 0 to 7 are the queue banks that hold entries e with e mod 8 equal to the number, and macros 8 and 9 hold the records of even and odd tags. BIST_STATUS captures done and busy through synchronizers, and the fail bits only once done is seen, so a capture shows either a finished result or none.
+The IDCODE is version 2 from version 1.2 of the block (version 1, ``0x11F90001``, in version 1.1), part number ``0x1F90``, and a manufacturer field of zero, which chip integration replaces. BIST_CTRL and SCAN_CFG capture their current values. A BIST run starts when an Update-DR of BIST_CTRL turns the run bit from 0 to 1, and the run bit must be cleared before the next run. A 0 to 1 while a run is busy starts nothing. Macros 0 to 7 are the queue banks that hold entries e with e mod 8 equal to the number, and macros 8 and 9 hold the records of even and odd tags. BIST_STATUS captures done and busy through synchronizers, and the fail bits only once done is seen, so a capture shows either a finished result or none.
 
-A BIST run applies March C- to every selected macro, at the core clock, with all-zero and all-one data: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). A macro fails when any read differs from the value last written. The engine walks all 64 rows whatever the selection, one read or one write a cycle, so the six elements take 10 x 64 = 640 cycles, and four more cycles are spent checking the last reads. ``fetch_ready`` is low while a run is busy, which with the core idle makes exactly 644 consecutive cycles of ``clk`` per run. The queue's contents are lost, so a run is made only with the core idle, and a redirect or core reset follows it before traffic. The core is idle when no transfer is offered and every entry and record of the accepted transfers has been presented.
+A BIST run applies March C- to every selected macro, at the core clock, with all-zero and all-one data: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). A macro fails when any read differs from the value last written. The engine walks all 64 rows whatever the selection, one read or one write a cycle, so the six elements take 10 x 64 = 640 cycles, and four more cycles are spent checking the last reads. ``fetch_ready`` is low while a run is busy, which with the core idle makes exactly 644 consecutive cycles of ``clk`` per run. A redirect during a run does not affect it. The queue's contents are lost, so a run is made only with the core idle, and a redirect or core reset follows it before traffic. The core is idle when no transfer is offered and every entry and record of the accepted transfers has been presented.
 
 Resets
 ------
@@ -438,9 +441,9 @@ Each reset acts on its own domain only, and no reset makes another domain see an
      - what the other domains see
    * - core, ``rst_n`` low
      - ``fetch_ready`` falls in the same cycle and stays low. From the first rising edge in reset, every core register is at its reset value: no entry or record is presented, the queue, window, staging buffer, tags and status counters are cleared, and ``credit_return`` is ignored. After release the core loads the ring's configuration, sets its credit count to ``init_credits``, and raises ``fetch_ready`` within eight cycles.
-     - The ring keeps its configuration and shift register. A snapshot requested during the reset is answered after it, with cleared counters. The snapshot register and its acknowledge toggle are the only core registers that the core reset leaves alone, so that a capture in flight is never answered with stale data. The TAP keeps its state. A BIST run in progress stops, and its status reads not done, not busy, no fail. A run bit that is already set does not start a new run.
+     - The ring keeps its configuration and shift register. A capture made during a core reset is answered within six ``ring_clk`` cycles after ``rst_n`` rises, with every status bit cleared, also when more than one capture was made during the reset, and shifting must wait until then. The snapshot register and its acknowledge toggle are the only core registers that the core reset leaves alone. The TAP keeps its state. A BIST run in progress stops, and the BIST status, of a finished run too, is cleared to not done, not busy, no fail. A run bit that is already set does not start a new run.
    * - ring, ``ring_rst_n`` low at a ``ring_clk`` edge
-     - The shift register and configuration return to their reset values at that edge. A ring control in the first cycle after the reset ends is acted on.
+     - The shift register and configuration return to their reset values at that edge. A snapshot on its way is dropped, and the status bits read zero. A ring control in the first cycle after the reset ends is acted on.
      - The core takes up the reset configuration (fusion enables, pack width) within six cycles of ``clk``. Its credit count is unchanged, and ``init_credits`` takes effect at the next core reset.
    * - TAP, ``tap_trst_n`` low, or five TCK cycles with TMS high
      - The TAP goes to Test-Logic-Reset, selects IDCODE and clears BIST_CTRL and SCAN_CFG.
@@ -471,22 +474,24 @@ Requests that meet
    * - queue empty
      - no entry is presented
    * - credits at zero
-     - no entry is presented; records of zero-length blocks still are
+     - no entry and no record is presented
    * - tag pool with fewer than two free tags
      - ``fetch_ready`` is low
-   * - straddling half after a redirect, or before a block that does not follow on
-     - goes out alone with the illegal flag; the next parcel starts a new instruction
+   * - straddling half before a block that does not follow on
+     - goes out alone with the illegal flag, and the next parcel starts a new instruction
+   * - straddling half waiting at a redirect
+     - stale and dropped (`Redirect`_)
    * - reserved compressed encoding
      - goes out with the illegal flag; its parcel is delivered as the instruction
    * - ring update and ring capture in the same cycle
      - update only
-   * - a ring update within six ``clk`` cycles of a core reset release
-     - the new configuration is loaded, but the credit count may have been set from a mix of old and new ``init_credits`` bits, so software must not update the ring then
+   * - a ring update or ring reset within six ``clk`` cycles after ``rst_n`` rises
+     - not allowed. The core loads the ring's configuration once in those cycles and its credit count is not reloaded, so the count may be left at a mix of old and new ``init_credits`` bits. Software must not update the ring, nor reset it, in those cycles.
 
 Derivative ifq_deep
 -------------------
 
-The derivative ``ifq_deep`` has the function of version 1.2 with a queue of 1,024 entries and 128 block tags. Its ports, clocks, ring map, TAP instructions and timing at the ports are those given above. Everything above holds for it, with the changes in this section.
+The derivative ``ifq_deep`` has the base's function with a queue of 1,024 entries and 128 block tags. Its ports, clocks, ring map, TAP instructions and timing at the ports are those given above. Everything above holds for it, with the changes in this section.
 
 .. list-table::
    :header-rows: 1

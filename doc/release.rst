@@ -4,7 +4,7 @@ Rosasite-IFQ release notes
 Version 1.5 (in progress)
 -------------------------
 
-Version 1.5 adds the derivative ``ifq_deep``: version 1.2's function with a macro-op queue of 1,024 entries on eight 128-row banks and 128 block tags, in an outline of its own, for a core whose back end stalls for longer (Rosasite-IFQ plan, Derivative ifq_deep). The base layout of 1.1, the ECO of 1.2, ``ifq_wide`` and ``ifq_900`` are built beside it with unchanged results. It is not released yet: the release commit has not been chosen, and ``make signoff`` of all five levels on its clean checkout and the derivative's ``--release`` run on that build have not been run.
+Version 1.5 adds the derivative ``ifq_deep``: version 1.2's function with a macro-op queue of 1,024 entries on eight 128-row banks and 128 block tags, in an outline of its own, for a core whose back end stalls for longer (Rosasite-IFQ plan, Derivative ifq_deep). It also mends three faults at the ports in every level. It is not released yet: the release commit has not been chosen, and ``make signoff`` of every level on its clean checkout and the derivative's ``--release`` run on that build have not been run.
 
 What changed, and why:
 
@@ -14,6 +14,10 @@ What changed, and why:
 * The macro, hand-off and check scripts, synthesis and the equivalence reference take each level's bank and record masters as settings, with the base's as defaults (Rosasite-IFQ design review, E3). The released levels' final DEFs, rebuilt with them, equal route-10's (runs/masters-01.rst).
 * The bank pairs of ``ifq_deep`` keep to the 0.144 um pitch of the M3 and M5 tracks, because with 14 um channels two banks' pins met the M3 tracks 5 nm in from their edge and detailed routing left 370 violations there (runs/deep-01.rst, deep-02.rst). Ports that timing-driven placement joins to logic get a kept buffer again (runs/deep-03.rst). Both are settings of the derivative alone.
 * CI applies the derivative's patches, runs its bench through sign-off and on 1.2's RTL, where it must fail, synthesizes it, checks its floorplan and runs sign-off's early checks on its netlist.
+* Every group presented to decode keeps to ``pack_width``, also when it comes from a backlog in the queue: at most ``pack_width`` instructions, a fused pair counting two, or ``pack_width`` + 1 when the last allowed instruction starts a pair. Groups from a backlog took up to eight entries whatever the width, which can overrun a decoder that relies on the limit (Rosasite-IFQ interface, Configuration and status ring).
+* A ring capture made during a core reset is answered within six ``ring_clk`` cycles after ``rst_n`` rises, with the status cleared, however many captures the reset saw. A second capture during the reset was answered at once with a snapshot from before the reset (Rosasite-IFQ interface, Resets).
+* After a core reset BIST_STATUS reads the finished result or ``0x000``. A failed run could read ``0x001``, done without a fail, for one TCK cycle (Rosasite-IFQ integration notes, BIST).
+* The three mends apply to every level of 1.5: the base outline, ``ifq_wide``, ``ifq_900`` and ``ifq_deep``. The base outline is laid out anew from the mended sources rather than changed in metal alone, because the pack-width mend adds logic.
 
 Status
 ~~~~~~
@@ -57,7 +61,7 @@ Status
 Open items
 ~~~~~~~~~~
 
-* The release runs: ``make signoff`` of the five levels on a clean checkout of the release commit, and ``signoff run signoff/ifq_deep.toml --release`` on that build with nothing beside it.
+* The release runs: ``make signoff`` of every level on a clean checkout of the release commit, and ``signoff run signoff/ifq_deep.toml --release`` on that build with nothing beside it.
 * The mutant bar of the four released levels, as under version 1.4.
 
 Known weaknesses
@@ -69,6 +73,10 @@ Known weaknesses
 * The derivative's timing models read up to 20.6 ps less setup than flat timing at the slow corner on 28 arcs of ``fetch_start``, ``fetch_live`` and ``fetch_blk_valid``, and the cause was not traced (runs/handoff-06.rst). The integration notes tell the core to time those ports flat or with 21 ps of margin. Whether the other levels' models share the fault is not known, since their read-backs compared 30 arcs that do not include these.
 * The derivative's views carry the cell name ``ifq``, as the others' do.
 * The entry's tag bit 6 takes bit 61, which is zero on the other levels, so a decoder built for the base that checks bits 63:61 for zero must not be used with ``ifq_deep``.
+* The pair flags of the pack-width mend add about 466 um2 of cells to the base netlist (about 9,343 um2 after synthesis against 8,877.7 in 1.2) in dies fixed before the mend, so the floorplan utilization of every level is outside its target band: 48.49% on the base and about 48.3% on ``ifq_900`` against 46% +- 1, 57.35% on ``ifq_wide`` against 55% +- 1, and 49.64% on ``ifq_deep`` against 46% +- 1. The four floorplan checks are open in ``signoff/pending``. A cheaper bound, from the flags of the most recent entries alone, was tried and set aside, because after a decode stall it held straight-line code near 4.3 instructions a cycle until the next redirect, against 8.06 with the exact flags.
+* With ``clk`` below 500 MHz, a ring capture in the first ``ring_clk`` cycle after a ring reset can read the snapshot taken before the reset: the core clears its acknowledge toggle three ``clk`` edges after it sees the ring's reset level, and at 200 MHz that is later than the ring's first comparison. A probe outside the bench showed it at 200 MHz with three seeds, and not at 250, 500 or 800 MHz with the same seeds. The interface therefore gives 500 MHz as the lowest ``clk`` rate, and no bench run covers the case.
+* On the RTL of 1.2, the bench's capture in a core reset after a snapshot read in traffic is not reached in ``reset_core``, because the pack-width errors end the run first, so that case is seen to fail only through the capture from power-up.
+* In the ten ``clk`` cycles after a ring update that changes ``pack_width`` the bench accepts a group of either width, as the interface allows, so a group in those cycles is not held to the new width.
 
 Version 1.4
 -----------
@@ -303,7 +311,6 @@ Known weaknesses
 Those of 1.1 below still hold, except that the hand-off's shift SDC now reads sign-off's shift hold with the kit's own libraries. In addition:
 
 * The spare flop that delays the busy bit is not on a scan chain, so stuck-at faults on it and on the gate it drives are not covered by scan patterns.
-* The specification counts a window stall in the first cycle of a BIST run, which the bench cannot provoke, since that cycle is not visible at the ports.
 * The shift SDC holds the scan enable at the scan flops and leaves the clock gates' test enable unknown, which OpenSTA times as open gates. Another timer may treat an unknown enable differently, and four setup checks behind a lockup latch read 0.16 ps apart from sign-off at FF.
 * The ECO script names the nets and cells it edits as synthesis and repair named them in 1.1's layout, and stops when the structure around an edit is not what it expects. A rebuilt base layout with other names would need the script changed.
 * The sign-off command's frozen check cannot read the layout tool's database, so it starts from 1.1's final DEF.
