@@ -598,15 +598,16 @@ $(PICTURE): $(HANDOFF_FINAL).def scripts/layout_picture.py
 # Every level is built from the RTL to GDS: the base layout, the derivative
 # ifq_wide, the speed grade ifq_900 and the derivative ifq_deep. The drop
 # analysis gets the bumps over each final die. Then the sign-off command runs
-# every check in every mode on each, SIGNOFF_JOBS runs at a time, since a
-# whole run peaks at about 11 GB. The own checks run on each final netlist
-# and layout. An
-# own check whose target name leads a line of signoff/pending counts as
-# open, as the command counts its own pending items. Any other failure fails.
+# every check in every mode on each, SIGNOFF_JOBS runs at a time. A run times
+# every mode and corner at once, about 2.3 GB a session, so two runs side by
+# side outgrow the machine's 47 GB and the kernel ends them. The own checks
+# run on each final netlist and layout. An own check whose target name leads
+# a line of signoff/pending counts as open, as the command counts its own
+# pending items. Any other failure fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS = ifq ifq_900 ifq_wide ifq_deep
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 1
 WIDE_RESULTS = $(BUILD)/wide/flow/results/asap7/ifq/wide
 GRADE_RESULTS = $(BUILD)/900/flow/results/asap7/ifq/900
 DEEP_RESULTS = $(BUILD)/deep/flow/results/asap7/ifq/deep
