@@ -171,9 +171,12 @@ CHECK_FLOORPLAN = $(LAYOUT_TCL) scripts/check_floorplan.tcl
 check-floorplan-early: $(RESULTS)/2_floorplan.def
 	CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_STAGE=floorplan SETTINGS="$(FLOW_SETTINGS)" $(CHECK_FLOORPLAN)
 
+# Both stages run whatever the first one gives.
 check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
-	CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_STAGE=floorplan SETTINGS="$(FLOW_SETTINGS)" $(CHECK_FLOORPLAN)
-	CHECK_DEF=$(RESULTS)/3_place.def CHECK_STAGE=placed SETTINGS="$(FLOW_SETTINGS)" $(CHECK_FLOORPLAN)
+	@status=0; \
+	CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_STAGE=floorplan SETTINGS="$(FLOW_SETTINGS)" $(CHECK_FLOORPLAN) || status=1; \
+	CHECK_DEF=$(RESULTS)/3_place.def CHECK_STAGE=placed SETTINGS="$(FLOW_SETTINGS)" $(CHECK_FLOORPLAN) || status=1; \
+	exit $$status
 
 # The check must fail on the settings in tests/cases, which let signals reach M8.
 check-floorplan-fails: $(RESULTS)/3_place.def
@@ -602,8 +605,8 @@ $(PICTURE): $(HANDOFF_FINAL).def scripts/layout_picture.py
 # every mode and corner at once, about 2.3 GB a session, so two runs side by
 # side outgrow the machine's 47 GB and the kernel ends them. The own checks
 # run on each final netlist and layout. An own check whose target name leads
-# a line of signoff/pending counts as open, as the command counts its own
-# pending items. Any other failure fails.
+# a line of signoff/pending counts as open when utilization is all that it
+# fails, as the command counts its own pending items. Any other failure fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS = ifq ifq_900 ifq_wide ifq_deep
@@ -680,10 +683,13 @@ signoff: signoff-layouts
 			deep:*) settings='$(DEEP_CHECK_SETTINGS)';; \
 			*) settings=;; \
 		esac; \
-		if eval $(CHECK_MAKE) --no-print-directory $${check#*:} SCAN_STAGE=6_final XCHECK_STAGE=6_final $$settings; then \
+		log=$(BUILD)/own_check.log; \
+		if eval $(CHECK_MAKE) --no-print-directory $${check#*:} SCAN_STAGE=6_final XCHECK_STAGE=6_final $$settings > $$log 2>&1; then \
+			cat $$log; \
 			echo "passed: $$check"; \
-		elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
-			echo "open: $$check"; \
+		elif cat $$log && grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null \
+				&& grep -q '^FAIL  utilization:' $$log && ! grep '^FAIL ' $$log | grep -v -q '^FAIL  utilization:'; then \
+			echo "open: $$check (only utilization fails)"; \
 		else \
 			echo "FAILED: $$check"; \
 			failed=1; \

@@ -477,7 +477,8 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Cell that drives a net, through any buffers or inverters that repair has put in.
+# Cell that drives a net, through any buffers or inverters that repair has put
+# in, clock inverters (CKINV) among them.
 proc source_cell {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver [driver_of $net]
@@ -485,7 +486,7 @@ proc source_cell {net} {
             return ""
         }
         set cell [$driver getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$cell getMaster] getName]]} {
             return $cell
         }
         set net [[$cell findITerm A] getNet]
@@ -514,7 +515,7 @@ proc chain_loads {net} {
                 set pin [[$iterm getMTerm] getName]
                 if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
                     lappend loads $iterm
-                } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                     lappend further [[$cell findITerm Y] getNet]
                 }
             }
