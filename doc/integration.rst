@@ -92,7 +92,7 @@ The model has these limits:
 * ``rst_n`` has a setup arc only, which is the recovery of the reset synchronizer's flops against the block's tree. The block's own SDC bounds ``rst_n`` instead as a crossing of one ``clk`` period without clock latency, so the two differ by the tree's latency at those flops (224 ps at SS and 143 ps at FF in run record handoff-02). The release is synchronized inside, so no hold check applies.
 * It has no clock uncertainty and no arc between two clocks. The three clocks are asynchronous, and the crossings inside the block are covered by the block's sign-off.
 * Paths inside the block (register to register, the crossings, the internal resets) are not in the model. Neither are exceptions with ``-through`` or ``-to``, which the tool leaves out with a warning, but the read-back found no port path that one of them covers.
-* It has no power data. Its ``area`` is the area of the placed cells (9,986.6 um2 in handoff-02, spare cells included), not of the outline, which the LEF gives.
+* It has no power data. Its ``area`` is the area of the placed cells (10,439.5 um2 in the base's model of version 1.5, spare cells included), not of the outline, which the LEF gives.
 
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -104,7 +104,7 @@ Constraints
 
 ``constraints/`` holds one plain SDC for each mode and corner, ``ifq_MODE_slow.sdc`` and ``ifq_MODE_fast.sdc`` for the modes func, shift, capture and bist, in ps and fF. The block's own SDC counts each port budget from the register nearest the clock's mean arrival, which it finds once the tree is built, and that register is not the same at the two corners. So ``flow/handoff_sdc.tcl`` reads each mode in OpenROAD on the final layout, the hand-off SPEF and the corner's libraries, and writes it out again with that register's clock pin as ``-reference_pin``. The written files need nothing else to be read. A slow file must be timed with the SS libraries and a fast file with the FF libraries.
 
-Read in OpenROAD (OpenSTA) that way, with the netlist and ``ifq.spef``, every file gives sign-off's worst setup and hold slack to the hundredth of a picosecond, on the same endpoints (run records handoff-02 and handoff-03). Nothing beyond the files has to be set: the SDC carries the uncertainty, the OCV derates, the macros' extra derate, the drivers and the loads.
+Read in OpenROAD (OpenSTA) that way, with the netlist and ``ifq.spef``, every file gave sign-off's worst setup and hold slack to the hundredth of a picosecond, on the same endpoints, for the layouts of 1.1 and 1.2 (run records handoff-02 and handoff-03). The views of 1.5's layouts have not been read back. Nothing beyond the files has to be set: the SDC carries the uncertainty, the OCV derates, the macros' extra derate, the drivers and the loads.
 
 The shift files hold the scan enable at 1 on the SE pin of every scan flop rather than on ``scan_en``, and leave the clock gates' test enable unknown. The kit's ICG model puts a ``when`` condition on the falling CLK to GCLK arc and none on the rising one, and OpenSTA drops the rising arc once that condition holds. With SE held at 1, no register behind a clock gate would be timed, and the shift files of 1.1 read hold 42.65 and 18.21 ps for that reason. With SE unknown, OpenSTA times each gate as open, which is what ``scan_en`` makes it in shift. The SCAN_CFG bound into the gates' SE is cut in these files, because ``scan_en`` overrides it for the whole shift. Four ring-chain setup checks behind a lockup latch on a gated clock read 0.16 ps later at FF than in sign-off, with 4.8 ns of slack, because OpenSTA then takes the slower of the gate's two falling arcs. A core whose own shift constraints hold ``scan_en`` at 1 must keep that constant away from the block's clock gates in the same way, or read the sequential libraries with the condition removed from the ICG cells' CLK to GCLK arc, as sign-off does.
 
@@ -121,7 +121,7 @@ Clocks and resets
      - insertion delay inside the block
    * - ``clk``
      - 800 MHz (100 MHz in scan shift)
-     - 289.2 ps at the slow corner and 179.2 ps at the fast one, with 34.1 and 29.5 ps of skew, in func and capture (route-07)
+     - 266.4 ps at the slow corner and 155.9 ps at the fast one, with 24.9 and 18.6 ps of skew, in func and capture (mend-02)
    * - ``ring_clk``
      - 100 MHz
      - not bounded, timed as propagated
@@ -165,11 +165,11 @@ The budgets and how they were derived are in Rosasite-IFQ timing budgets. In sca
 Scan chains
 -----------
 
-The block has sixteen scan chains, ``scan_in[i]`` to ``scan_out[i]``. In the final layout they hold 5,967 SDFH flops, 373 on chains 0 to 14 and 372 on chain 15. Each chain begins and ends with five or six ``ring_clk`` flops beside the west edge and runs through ``clk`` flops in between, so it has two lockup latches, one where it enters the core's clock and one where it leaves it. Because every chain begins and ends on a ring flop, the scan ports are timed against ``ring_clk`` in every mode.
+The block has sixteen scan chains, ``scan_in[i]`` to ``scan_out[i]``. In the final layout of the base they hold 6,497 SDFH flops, 407 on chain 0 and 406 on chains 1 to 15. Each chain begins and ends with five or six ``ring_clk`` flops beside the west edge and runs through ``clk`` flops in between, so it has two lockup latches, one where it enters the core's clock and one where it leaves it. Because every chain begins and ends on a ring flop, the scan ports are timed against ``ring_clk`` in every mode.
 
 A lockup latch is a ``DLL`` cell (``DLLx1`` as stitched, resized by timing repair in places). It is clocked by the launching clock and open while that clock is low, so a bit launched at a rising edge passes only when the clock falls, half a period later, and skew between the two trees cannot make a shift slip. It passes data within the cycle, so it adds no shift clock.
 
-The ASAP7 scan flop has only an inverted output (QN), and that output feeds the next flop's scan input. A chain therefore inverts at every flop, and timing repair may add buffers and inverters of its own on the scan nets. A bit on ``scan_in`` reaches ``scan_out`` after as many shift clocks as the chain has flops, and comes out inverted on the 373-flop chains of the present layout. The description gives the inversion of every flop, so a tester program never needs to count them.
+The ASAP7 scan flop has only an inverted output (QN), and that output feeds the next flop's scan input. A chain therefore inverts at every flop, and timing repair may add buffers and inverters of its own on the scan nets. A bit on ``scan_in`` reaches ``scan_out`` after as many shift clocks as the chain has flops, and comes out inverted on the 407-flop chain and true on the 406-flop chains of the present layout. The description gives the inversion of every flop, so a tester program never needs to count them.
 
 Chain description
 ~~~~~~~~~~~~~~~~~
@@ -204,14 +204,14 @@ The file is tab-separated. Lines starting with ``#`` are comments: the DEF it wa
 
     chain  position  element   instance                       cell                clock         load_inversion  unload_inversion
     0      -         scan_in   scan_in[0]                     -                   -             0               1
-    0      0         flop      u_ring.chain[50]$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_R  ring_clk      0               1
-    0      1         flop      u_ring.chain[38]$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_R  ring_clk      1               0
+    0      0         flop      u_ring.chain[31]$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_R  ring_clk      0               1
+    0      1         flop      u_ring.chain[30]$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_R  ring_clk      1               0
     0      6         lockup    lockup_0_0                     DLLx1_ASAP7_75t_R   ring_clk>clk  0               1
-    0      367       lockup    lockup_0_1                     DLLx3_ASAP7_75t_R   clk>ring_clk  1               0
-    0      372       flop      u_ring.chain[82]$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_R  ring_clk      0               1
-    0      373       scan_out  scan_out[0]                    -                   -             1               0
+    0      401       lockup    lockup_0_1                     DLLx3_ASAP7_75t_R   clk>ring_clk  1               0
+    0      406       flop      u_ring.chain[40]$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_R  ring_clk      0               1
+    0      407       scan_out  scan_out[0]                    -                   -             1               0
 
-In a load of L shift clocks, flop p takes the bit driven at clock L - p, inverted when its ``load_inversion`` is 1. In an unload, the value that flop p holds appears at ``scan_out`` after L - 1 - p shift clocks, inverted when its ``unload_inversion`` is 1. For example, to hold 1 in flop 1 of chain 0, the tester drives 0 at clock 372 of the load.
+In a load of L shift clocks, flop p takes the bit driven at clock L - p, inverted when its ``load_inversion`` is 1. In an unload, the value that flop p holds appears at ``scan_out`` after L - 1 - p shift clocks, inverted when its ``unload_inversion`` is 1. For example, to hold 1 in flop 1 of chain 0, the tester drives 0 at clock 406 of the load.
 
 Test procedure
 --------------
@@ -645,12 +645,12 @@ Power
 
 The block has one supply pair, VDD and VSS, on an M8 and M9 mesh that the core's bumps feed directly: a 1.6 um strap of each rail every 6 um on both layers, with the pins of the abstract on both. The static drop limit is shared between the levels, and the block's own share is 2.4% of 0.7 V at the workload's power. It is measured with the bumps of the core's plan, on a 50 um grid, VDD and VSS alternating like a checkerboard, the first (VDD) 25 um in from the block's lower left corner, each on a 20 um pad over the M9 straps. A different bump placement at the core must be checked again.
 
-The block draws 66.3 mW at the typical corner on the workload run at 800 MHz (route-07): 44.7 mW in the ten register files, 12.2 mW in combinational logic, 6.8 mW in registers and 2.6 mW in the clock tree, with 1.4 mW of leakage among them. The spare cells draw only their leakage, under 0.1 uW. Each register file draws 4.46 to 4.50 mW by its Liberty view, above the specification's 1.5 mW a queue bank and 0.8 mW a record macro, and the drop is judged at that power: 1.73% on VDD and 1.51% on VSS (route-07). The register files' views are typical-only, so these figures are estimates.
+The block draws 66.8 mW at the typical corner on the workload run at 800 MHz (mend-02): 44.7 mW in the ten register files, 12.0 mW in combinational logic, 7.3 mW in registers and 2.8 mW in the clock tree, with 1.3 mW of leakage among them. The spare cells draw only their leakage, under 0.1 uW. Each register file draws about 4.5 mW by its Liberty view, above the specification's 1.5 mW a queue bank and 0.8 mW a record macro, and the drop is judged at that power: 1.75% and 1.45% on the two rails (mend-02). The register files' views are typical-only, so these figures are estimates.
 
 Derivative ifq_wide
 -------------------
 
-``ifq_wide`` is the same block in an outline for a shorter, wider slot: version 1.2's function, synthesized afresh from 1.2's patched sources and laid out anew in a die of 190.08 x 97.20 um (Rosasite-IFQ plan, Derivative ifq_wide). Everything at its ports is 1.2's, so the interface, the registers, the test procedure, the chain and BIST descriptions and the timing budgets above hold for it unchanged. Its cells are placed and routed afresh, so no cell name, place or net of the base layout carries over, and its spare list is its own.
+``ifq_wide`` is the same block in an outline for a shorter, wider slot: the base's function, from the base's synthesized netlist, laid out in a die of 190.08 x 97.20 um (Rosasite-IFQ plan, Derivative ifq_wide). Everything at its ports is the base's, so the interface, the registers, the test procedure, the chain and BIST descriptions and the timing budgets above hold for it unchanged. Its cells are placed and routed afresh, so no cell name, place or net of the base layout carries over, and its spare list is its own.
 
 ``make LEVEL=wide handoff`` writes its views into ``build/wide/handoff/``, with the same file names and the same cell name ``ifq`` as the base's. A chip that uses both outlines must give one of them another cell name when it reads the views. The views are made as for the base (see Views), from the derivative's own final layout, and the spare list has no spare in use.
 
@@ -658,7 +658,7 @@ Derivative ifq_wide
    :header-rows: 1
 
    * - item
-     - base, version 1.2
+     - base, version 1.5
      - ifq_wide
    * - die
      - 179.55 x 121.23 um (21,767 um2)
@@ -679,23 +679,23 @@ Derivative ifq_wide
      - eight, from 25 um in on a 50 um checkerboard
      - eight, VDD at (25, 25), (125, 25), (75, 75), (175, 75), VSS at the other four
    * - clock insertion, ``clk``, slow and fast corner
-     - 289.2 and 179.2 ps
-     - 282.2 and 168.3 ps
+     - 266.4 and 155.9 ps
+     - 272.5 and 160.5 ps
    * - spare cells
-     - 616 in 44 clusters, 3 taken (doc/spare_cells.csv)
+     - 616 in 44 clusters, all free (doc/spare_cells.csv)
      - 616 in 44 clusters on 8 x 4 tiles, all free (doc/spare_cells_wide.csv)
    * - scan chains
-     - 16 of 372 or 373 flops
-     - 16 of 373 flops
+     - 16 of 406 or 407 flops
+     - 16 of 406 or 407 flops
 
 Every pin keeps its side and its place in the order along its edge, and only the spacing changes, so a pin is found by its index along the edge in both outlines but not at the same coordinate. The west pins lie below the bank row in both, in the lowest 23.5 um of the derivative's west edge. The block's M8 and M9 straps keep the base's width and pitch, 1.6 um every 6 um, counted from the core's lower-left corner, which lies 2.16 um inside the die in both outlines.
 
-The timing models have the same arcs, with the derivative's own delays. In both outlines the worst setup path at the slow corner starts at a fetch input and ends in the input stage, with 20.0 ps of slack on the derivative (``fetch_pc[5]``) and 32.6 ps on the base (``fetch_start[7]``).
+The timing models have the same arcs, with the derivative's own delays. The worst setup slack at the slow corner is 28.6 ps on the derivative and 26.1 ps on the base (mend-02).
 
 Speed grade ifq_900
 -------------------
 
-``ifq_900`` is version 1.2's function with ``clk`` at 900 MHz, in the base outline (Rosasite-IFQ plan, Speed grade ifq_900). Everything at its ports is 1.2's, so the interface, the registers, the test procedure, the chain and BIST descriptions hold for it unchanged. Its abstract is the base's byte for byte, so it takes the base's place in the core with the same floorplan, pins, grid and bumps. Its cells are placed and routed afresh, so its spare list is its own (doc/spare_cells_900.csv).
+``ifq_900`` is the base's function with ``clk`` at 900 MHz, in the base outline (Rosasite-IFQ plan, Speed grade ifq_900). Everything at its ports is the base's, so the interface, the registers, the test procedure, the chain and BIST descriptions hold for it unchanged. Its floorplan, pins, grid and bumps are the base's, so it takes the base's place in the core. Its abstract equalled the base's byte for byte on the layouts of version 1.4 (handoff-05); those of 1.5 have not been compared. Its cells are placed and routed afresh, so its spare list is its own (doc/spare_cells_900.csv).
 
 The core must give it:
 
@@ -703,7 +703,7 @@ The core must give it:
    :header-rows: 1
 
    * - item
-     - base, version 1.2
+     - base, version 1.5
      - ifq_900
    * - ``clk`` in func, capture and bist
      - 1,250 ps
@@ -718,14 +718,14 @@ The core must give it:
      - 500 ps before the next clock
      - 500 ps before the next clock
    * - clock insertion, ``clk``, slow and fast corner
-     - 289.2 and 179.2 ps
-     - 291.3 and 168.6 ps
+     - 266.4 and 155.9 ps
+     - 307.0 and 177.3 ps
    * - power at the workload, typical corner
-     - 66.3 mW at 800 MHz
-     - 74.4 mW at 900 MHz, 50.1 mW of it in the macros
+     - 66.8 mW at 800 MHz
+     - 75.5 mW at 900 MHz, 50.1 mW of it in the macros
    * - static drop with the core's bumps
-     - 1.73% VDD, 1.51% VSS
-     - 2.00% VDD, 1.63% VSS
+     - 1.75% VDD, 1.45% VSS
+     - 1.95% VDD, 1.52% VSS
 
 The port budgets are the specification's and do not scale with the clock (Rosasite-IFQ design review, G1), so a core that meets them for the base meets them for the grade. The grade's timing models have the same pins and arcs as the base's, and every setup and clock-to-output figure in them is smaller than the base's but the credit setup, which is larger and still negative. The drop is measured with the base's eight bumps and stays under the 2.4% share. A chip that uses both grades must give one of them another cell name, since both views name it ``ifq``.
 
@@ -734,20 +734,20 @@ The port budgets are the specification's and do not scale with the clock (Rosasi
 Derivative ifq_deep
 -------------------
 
-``ifq_deep`` is version 1.2's function with a queue of 1,024 entries and 128 block tags, for a core that wants the front end to run further ahead of a stalled back end (Rosasite-IFQ plan, Derivative ifq_deep). Its ports, clocks, ring, credit default, TAP instructions and port budgets are 1.2's, so the test procedure, the chain description's format and the timing budgets above hold for it. The core must know:
+``ifq_deep`` is the base's function with a queue of 1,024 entries and 128 block tags, for a core that wants the front end to run further ahead of a stalled back end (Rosasite-IFQ plan, Derivative ifq_deep). Its ports, clocks, ring, credit default, TAP instructions and port budgets are the base's, so the test procedure, the chain description's format and the timing budgets above hold for it. The core must know:
 
 * The queue holds 1,024 entries, and tags run 0 to 127. An entry carries tag bits 5:0 in bits [53:48] as on the base and tag bit 6 in bit [61], which is zero on the other levels, so a decoder that checks bits 63:61 for zero must not be used with it. Records still come in slot ``tag mod 4``.
 * IDCODE reads ``0x21F91001``: version 2, part number ``0x1F91``. Software tells the derivative from the base by the part number.
 * A BIST run walks 128 rows: 10 x 128 + 4 = 1,284 cycles of ``clk``, 1.6 us at 800 MHz, against 644 on the base. Done reaches the TAP about 44 TCK cycles after the Update-DR of BIST_CTRL at a 25 MHz TCK, by the arithmetic of the base's sequence, so the sequence of Starting a run and reading the status waits 44 cycles in Run-Test/Idle instead of 24, or reads BIST_STATUS until done is 1. ``window_stalls`` leaves out the 1,284 cycles of each run. The wait was not simulated as a fixed count, and the bench reads the status until done.
 * The record macros are 64 x 64 register files, of which a record uses bits 45:0. BIST tests all 64 bits of their 64 rows, so a fault in bits 63:46 shows in BIST alone.
 
-``make LEVEL=deep handoff`` writes its views into ``build/deep/handoff/`` under the base's file names and cell name ``ifq``, so a chip that uses both must give one of them another cell name. They were read back in runs/handoff-06.rst.
+``make LEVEL=deep handoff`` writes its views into ``build/deep/handoff/`` under the base's file names and cell name ``ifq``, so a chip that uses both must give one of them another cell name. The views of its layout before the mends were read back in runs/handoff-06.rst; those of 1.5 have not been.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - base, version 1.2
+     - base, version 1.5
      - ifq_deep
    * - die
      - 179.55 x 121.23 um (21,767 um2)
@@ -768,21 +768,21 @@ Derivative ifq_deep
      - eight, from 25 um in on a 50 um checkerboard
      - twelve, VDD at (25, 25), (125, 25), (75, 75), (175, 75), (25, 125), (125, 125), VSS at the other six
    * - clock insertion, ``clk``, slow and fast corner
-     - 289.2 and 179.2 ps
-     - 288.8 and 171.3 ps
+     - 266.4 and 155.9 ps
+     - 293.5 and 179.0 ps
    * - power at the workload, typical corner
-     - 66.3 mW, 44.7 mW of it in the macros
-     - 67.6 mW, 44.7 mW of it in the macros
+     - 66.8 mW, 44.7 mW of it in the macros
+     - 69.4 mW, 44.7 mW of it in the macros
    * - static drop with the core's bumps
-     - 1.73% VDD, 1.51% VSS
-     - 1.09% VDD, 1.01% VSS
+     - 1.75% VDD, 1.45% VSS
+     - 1.37% VDD, 1.42% VSS
    * - spare cells
-     - 616 in 44 clusters, 3 taken (doc/spare_cells.csv)
+     - 616 in 44 clusters, all free (doc/spare_cells.csv)
      - 672 in 48 clusters on 8 x 5 tiles, all free (doc/spare_cells_deep.csv)
    * - scan chains
-     - 16 of 372 or 373 flops
-     - 16 of 426 or 427 flops
+     - 16 of 406 or 407 flops
+     - 16 of 491 or 492 flops
 
 Every pin keeps its side, layer and place in the order along its edge, and only the spacing changes, so a pin is found by its index along the edge in both outlines. The drop is measured with the twelve bumps above and stays well under the 2.4% share. Power hardly changes, since the macros draw their Liberty power whatever their depth.
 
-The timing models have the base's pins and arcs. ``mop_*`` leaves the block up to 10.5 ps later than on the base at the slow corner. On 28 setup arcs of ``fetch_start``, ``fetch_live`` and ``fetch_blk_valid`` the models read up to 20.6 ps less than flat timing of the layout at the slow corner and 10.5 ps less at the fast one, a fault of the models whose cause was not traced (runs/handoff-06.rst). The core must time those three ports flat, with the netlist and SPEF, or add 21 ps to their setup.
+On the layout before the mends (handoff-06), the timing models had the base's pins and arcs. ``mop_*`` left the block up to 10.5 ps later than on the base at the slow corner. On 28 setup arcs of ``fetch_start``, ``fetch_live`` and ``fetch_blk_valid`` the models read up to 20.6 ps less than flat timing of the layout at the slow corner and 10.5 ps less at the fast one, a fault of the models whose cause was not traced (runs/handoff-06.rst). The core must time those three ports flat, with the netlist and SPEF, or add 21 ps to their setup.

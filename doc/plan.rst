@@ -48,7 +48,7 @@ The first entry is presented in the cycle after edge 7, so the latency with an e
 
 The head-pointer loop (edges 2 and 3 share the window register) closes in one cycle: the window's head stays at index 0, boundary marking reads parcels 0 to 17 only, and the count and the new head select the shift of the whole window. Parcels carry pre-decoded bits, computed when they are appended, so that the loop does not decode opcodes.
 
-The dequeue in Q must keep each group within the pack width, a fused pair counting two, before the banks are read. So the queue keeps a pair flag for every entry in flops beside the banks (512 flags, 1,024 on ``ifq_deep``), written from U's entries ahead of the write crossbar, and hands the dequeue the flags of the sixteen entries from the head in every cycle. The dequeue registers the flags of the first seven entries from the next head, picked by the group's size as the next head is, and turns them into a limit in entries: the width less each pair that lies wholly inside it. Flags of the most recent entries alone would be cheaper but do not hold the rate. After a decode stall with fetch still streaming the queue stays full, and a limit that counts entries of unknown kind as pairs held straight-line code with one pair in ten instructions near four instructions a cycle until the next redirect.
+The dequeue in Q must keep each group within the pack width, a fused pair counting two, before the banks are read. So the queue keeps a pair flag for every entry in flops beside the banks (512 flags, 1,024 on ``ifq_deep``), written from U's entries ahead of the write crossbar, and hands the dequeue the flags of the entries from the head in every cycle, as they stand after the edge, so that entries written at that edge are counted. The dequeue registers the flags of the first seven entries from the next head, picked by the group's size as the next head is, and turns them into a limit in entries: the width less each pair that lies wholly inside it. Flags of the most recent entries alone would be cheaper but do not hold the rate. After a decode stall with fetch still streaming the queue stays full, and a limit that counts entries of unknown kind as pairs held straight-line code with one pair in ten instructions near four instructions a cycle until the next redirect.
 
 Units
 -----
@@ -260,7 +260,7 @@ The depth stays at 48. At 32 parcels the window saves about 6,800 cells, but the
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle sized so that the standard cells after scan replacement and the ten macros fill 46% of the core. At RTL freeze the cells take 7,338 um2 and the macros 2,077 um2, so the core is 9,415 / 0.46 = 20,487 um2, or 175.23 x 116.91 um, and the die 179.55 x 121.23 um with 2.16 um from core to die edge.
+The outline is a 3:2 rectangle sized so that the standard cells after scan replacement and the ten macros fill 46% of the core. At RTL freeze the cells take 7,338 um2 and the macros 2,077 um2, so the core is 9,415 / 0.46 = 20,487 um2, or 175.23 x 116.91 um, and the die 179.55 x 121.23 um with 2.16 um from core to die edge. That die is fixed in the layout settings. The pair flags of the pack-width bound, added in version 1.5, bring the cells at the floorplan, scan flops in, to about 7,857 um2, so the same core is 48.49% full, outside the 46% +- 1 band (48.37% on ``ifq_900``, 57.58% on ``ifq_wide`` against 55% +- 1 and 49.87% on ``ifq_deep``, in mend-02). The dies stay as they are, because the base's and the speed grade's are the slot at RTL freeze, the derivative's is its slot and ``ifq_deep``'s is the area goal of its outline. Placement and routing close at the higher fill: every level routes with no violation and meets timing.
 
 Data flows from north to south. The eight queue banks stand in one row across the die, bottom edge at a quarter of the core height, in pairs whose pin edges face a shared 14 um channel (one bank R0, its partner MY) and whose back edges abut the next pair: 4 x (8.36 + 14 + 8.36) = 122.9 um. The channels hold the bank multiplexers and the hold buffers that the macros' left-edge pins need, and at 14 um they are wide enough to get tap cells. The two record macros sit flush with the west and east core edges just north of the row's ends, pins facing inward, between the input stage that writes them and the dequeue logic that reads them.
 
@@ -315,7 +315,7 @@ The mix follows the fixes that this logic is most likely to need: a missed term 
      - 1 each
      - 44 each
 
-A cluster holds 14 spares and its two tie cells. The 44 clusters give 616 spares, about 1% of the 62,074 placed cells, and take 89 um2 with their ties, 1.1% of the cell area and 0.4 points of the core's utilization (49.6% after routing in route-07). Every input is tied low through the cluster's TIELO cell, except the flop's asynchronous set and reset, which are tied high through its TIEHI cell so that they stay inactive. The flops' clock pins are tied low as well, so they are on no clock tree and in no scan chain, and they hold no state that a test would have to control.
+A cluster holds 14 spares and its two tie cells. The 44 clusters give 616 spares, about 0.9% of the 65,105 placed cells of version 1.5 (mend-02), and take 89 um2 with their ties, 1.1% of the cell area and 0.4 points of the core's utilization. Every input is tied low through the cluster's TIELO cell, except the flop's asynchronous set and reset, which are tied high through its TIEHI cell so that they stay inactive. The flops' clock pins are tied low as well, so they are on no clock tree and in no scan chain, and they hold no state that a test would have to control.
 
 The clusters stand on a grid of 7 x 5 tiles over the core, each tile 25.0 x 23.4 um. Every tile that holds logic gets one cluster, which puts a spare of each kind within about 20 um of nearly every cell. The other nine clusters go to the tiles with the most cells, in proportion to their count. In the final layout eight of them fell in the two northern tile rows, over the input stage and the window, and one in the southern row over the dequeue logic and output registers. The tiles of the bank row, where the pack network and merge sit between the macros, hold fewer cells because the macros take much of their area, and got one cluster each. A tile with two clusters places them side by side. A cluster that would fall on a macro or its halo moves to the nearer edge of the keep-out. The clusters are added after global placement by ``flow/spares.tcl``, before the first timing repair, and every spare cell, tie cell and tie net is marked dont_touch, so that repair neither sizes nor removes them. doc/spare_cells.csv lists every spare with its place in the final layout and its use (Rosasite-IFQ integration notes, Spare cells). Version 1.2 takes a DFFHQNx1 and an AO22x1 of cluster 12 and the AO22x1 of cluster 01, and puts the spare flop on the clock tree (Rosasite-IFQ integration notes, Metal-only change of version 1.2).
 
@@ -329,7 +329,7 @@ Power and IR drop
 
 Bumps lie on a 50 um grid over the block, VDD and VSS alternating like a checkerboard, with the first bump (VDD) 25 um in from the lower left corner of the die. Over the 179.55 x 121.23 um die that gives four bumps of each rail, each rail having a bump every 70.7 um on the diagonals. Each bump lands on a 20 um pad, which touches every M9 strap of its rail that passes under it, so sign-off feeds each rail at points 2 um apart along those straps (signoff/ifq_bumps.toml, written from the final DEF by scripts/bump_sources.py). The static drop limit is 3% of 0.7 V at 1.25 times the workload's power, which is the same as 2.4% (16.8 mV) at the workload's own power.
 
-The workload draws 66.3 mW at the typical corner (route-07). The ten register files take 44.7 mW of it, because the kit's views charge each about 4.3 mW of internal power at 800 MHz (1.345 pJ on each clock edge), well above the specification's 1.5 mW a queue bank and 0.8 mW a record macro. Each macro thus sinks about 6.4 mA through the M4 supply bars that cross its width, eleven of each rail on a 32x46 macro, and that current is what the grid is designed around. The drop is judged at the views' power alone, which is above the specification's figure for every macro, so a pass there is a pass with margin.
+The workload draws 66.8 mW at the typical corner (mend-02). The ten register files take 44.7 mW of it, because the kit's views charge each about 4.3 mW of internal power at 800 MHz (1.345 pJ on each clock edge), well above the specification's 1.5 mW a queue bank and 0.8 mW a record macro. Each macro thus sinks about 6.4 mA through the M4 supply bars that cross its width, eleven of each rail on a 32x46 macro, and that current is what the grid is designed around. The drop is judged at the views' power alone, which is above the specification's figure for every macro, so a pass there is a pass with margin.
 
 .. list-table::
    :header-rows: 1

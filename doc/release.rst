@@ -22,55 +22,68 @@ What changed, and why:
 Status
 ~~~~~~
 
-``ifq_deep`` gave SIGNOFF PASS on its own, on a clean checkout whose layout was built at commit 7beebaf and whose configuration is that of 04025a3 (runs/deep-05.rst), and every project script passed on its layout (runs/deep-04.rst). Its hand-off views were read back in handoff-06, where every SDC gave sign-off's slack within 0.001 ps.
+Every level of 1.5 gave SIGNOFF PASS in mend-02, ``make signoff`` on a clean checkout of commit 3533846, with 30 checks passed each and the mutant bar met at each: 26 of 30 caught, 18 of 20 in control (runs/mend-02.rst). Every project script passed on the four layouts but the floorplan utilization, which misses its band on every level. The chain check of ``ifq_deep``'s final layout failed in that run on a fault of its script and passed on the same DEF once the script was mended (commit 20f6aff). ``ifq_deep``'s earlier layout of 1.2's function had given SIGNOFF PASS on its own (runs/deep-05.rst), and its hand-off views of that layout were read back in handoff-06.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
+     - base
+     - ifq_wide
+     - ifq_900
      - ifq_deep
    * - setup slack, slow corner, func, capture and bist
      - 0
-     - +27.2 ps
+     - +26.1 ps
+     - +28.6 ps
+     - +11.8 ps at 900 MHz
+     - +21.2 ps
    * - hold slack, fast corner, all modes
      - 0
-     - +15.1 ps
+     - +13.8 ps
+     - +13.0 ps
+     - +9.95 ps
+     - +17.8 ps
    * - clock insertion and skew, func and capture, slow corner
      - 350 and 80 ps
-     - 288.8 and 27.8 ps
-   * - static drop, VDD and VSS
+     - 266.4 and 24.9 ps
+     - 272.5 and 30.3 ps
+     - 307.0 and 63.1 ps
+     - 293.5 and 38.4 ps
+   * - static drop, worst rail
      - 2.4%
-     - 1.09% and 1.01%
-   * - power at the workload
-     -
-     - 67.6 mW
-   * - SLVT share
-     - 35%
-     - 8.0% of 65,940 cells
-   * - die area
-     - 24,613 um2
-     - 24,612.5 um2
+     - 1.75%
+     - 1.88%
+     - 1.95%
+     - 1.42%
+   * - utilization at the floorplan
+     - 46% +- 1 (55% +- 1 for ifq_wide)
+     - 48.49%
+     - 57.58%
+     - 48.37%
+     - 49.87%
    * - mutants, all and control
      - 85% and 70%
      - 26 of 30 and 18 of 20
-   * - gcell edges over capacity at global route, first pass and after repair
-     -
-     - 98 and 66
+     - 26 of 30 and 18 of 20
+     - 26 of 30 and 18 of 20
+     - 26 of 30 and 18 of 20
 
 Open items
 ~~~~~~~~~~
 
-* The release runs: ``make signoff`` of every level on a clean checkout of the release commit, and ``signoff run signoff/ifq_deep.toml --release`` on that build with nothing beside it.
-* The mutant bar of the four released levels, as under version 1.4.
+* The floorplan utilization of every level, listed in ``signoff/pending`` with its figure and cause.
+* The release runs: ``make signoff`` of every level on a clean checkout of the release commit, and ``signoff run ... --release`` of each level on that build with nothing beside it.
+* The hand-off views of the four layouts of 1.5 are written by ``make handoff`` but have not been read back.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* Detailed routing started with 66 gcell edges over capacity after repair, at the channel mouths and in the centre channels, as on the base; it ended with no violation. The one attempt aimed at the channel mouths' traffic, the banks turned to put their pins at the north end, stopped at the macro orientation check and was not run again (runs/deep-02.rst).
+* Detailed routing started with gcell edges over capacity after repair on every level, 122 on the base, 474 on ``ifq_wide``, 117 on ``ifq_900`` and 166 on ``ifq_deep``, more than on the layouts before the mends; it ended with no violation on each (runs/mend-02.rst). On ``ifq_deep`` they lie at the channel mouths and in the centre channels, as on the base. The one attempt aimed at the channel mouths' traffic, the banks turned to put their pins at the north end, stopped at the macro orientation check and was not run again (runs/deep-02.rst).
 * The bank row's phase against the tracks was chosen from two tried, by setup margin; the pitch, not the phase, removed the violations.
 * A sign-off run and CI together need more memory than the machine's 47 GB, and the kernel ended three sign-off runs that had CI or another sign-off run beside them (runs/deep-03.rst, deep-04.rst, deep-05.rst).
-* The derivative's timing models read up to 20.6 ps less setup than flat timing at the slow corner on 28 arcs of ``fetch_start``, ``fetch_live`` and ``fetch_blk_valid``, and the cause was not traced (runs/handoff-06.rst). The integration notes tell the core to time those ports flat or with 21 ps of margin. Whether the other levels' models share the fault is not known, since their read-backs compared 30 arcs that do not include these.
+* On the layout of ``ifq_deep`` before the mends, its timing models read up to 20.6 ps less setup than flat timing at the slow corner on 28 arcs of ``fetch_start``, ``fetch_live`` and ``fetch_blk_valid``, and the cause was not traced (runs/handoff-06.rst). The integration notes tell the core to time those ports flat or with 21 ps of margin. Whether the other levels' models share the fault is not known, since their read-backs compared 30 arcs that do not include these.
 * The derivative's views carry the cell name ``ifq``, as the others' do.
 * The entry's tag bit 6 takes bit 61, which is zero on the other levels, so a decoder built for the base that checks bits 63:61 for zero must not be used with ``ifq_deep``.
 * The pair flags of the pack-width mend add about 466 um2 of cells to the base netlist (about 9,343 um2 after synthesis against 8,877.7 in 1.2) in dies fixed before the mend, so the floorplan utilization of every level is outside its target band: 48.49% on the base and about 48.3% on ``ifq_900`` against 46% +- 1, 57.35% on ``ifq_wide`` against 55% +- 1, and 49.64% on ``ifq_deep`` against 46% +- 1. The four floorplan checks are open in ``signoff/pending``. A cheaper bound, from the flags of the most recent entries alone, was tried and set aside, because after a decode stall it held straight-line code near 4.3 instructions a cycle until the next redirect, against 8.06 with the exact flags.

@@ -57,3 +57,8 @@ deep-03,first sign-off run of ifq_deep (bench runs and the fetch_valid port buff
 deep-04,sign-off of ifq_deep on a clean checkout (SIGNOFF PASS; no area goal yet),27.2,0.0,15.1,98,0,8575.5,65940
 handoff-06,hand-off views of ifq_deep read back (models optimistic on 28 fetch setup arcs),,,,,,,
 deep-05,sign-off of ifq_deep with its area goal on a clean checkout (SIGNOFF PASS),27.2,0.0,15.1,98,0,8575.5,65940
+mend-01,first layouts of the mended sources in scratch folders (base; slack of ifq_wide and ifq_deep not read),26.1,0.0,13.8,127,0,,
+mend-02,make signoff of the mended sources (four levels SIGNOFF PASS; figures of the base),26.1,0.0,13.8,127,0,8440.1,65105
+mend-02-900,make signoff of the mended sources (ifq_900),11.8,0.0,9.9,184,0,8610.7,65351
+mend-02-wide,make signoff of the mended sources (ifq_wide),28.6,0.0,13.0,501,0,8456.5,65819
+mend-02-deep,make signoff of the mended sources (ifq_deep),21.2,0.0,17.8,198,0,9543.9,72702

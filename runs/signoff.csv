@@ -1,64 +1,64 @@
 name,figure,value
 ifq,bench_fetch_to_decode_cycles,7
 ifq,bench_ipc_branchy,7.962
-ifq,bench_ipc_credits32,8.08
+ifq,bench_ipc_credits32,8.09
 ifq,bench_ipc_loop,8
 ifq,bench_ipc_straight,8.092
 ifq,bench_steady_end_ns,1632
 ifq,bench_steady_start_ns,102
-ifq,cell_area_um2,7987.2
+ifq,cell_area_um2,8440.07
 ifq,core_area_um2,20486.1
 ifq,die_area_um2,21766.8
 ifq,excepted_endpoints,1562
 ifq,exceptions,21
-ifq,hold_slack_ns,0.012743
+ifq,hold_slack_ns,0.013802
 ifq,max_delays_ns,11.25
 ifq,period_ns,1.25
-ifq,power_mw,66.2904
-ifq,setup_slack_ns,0.03262
-ifq,synth_cells,52383
-ifq,timed_endpoints,54299
-ifq,wire_length_um,554726
+ifq,power_mw,66.8284
+ifq,setup_slack_ns,0.026076
+ifq,synth_cells,55782
+ifq,timed_endpoints,58619
+ifq,wire_length_um,565788
 ifq_900,bench_fetch_to_decode_cycles,7
 ifq_900,bench_ipc_branchy,7.959
-ifq_900,bench_ipc_credits32,8.09
+ifq_900,bench_ipc_credits32,8.092
 ifq_900,bench_ipc_loop,8
 ifq_900,bench_ipc_straight,8.083
 ifq_900,bench_steady_end_ns,1456
 ifq_900,bench_steady_start_ns,95
-ifq_900,cell_area_um2,8037.01
+ifq_900,cell_area_um2,8610.73
 ifq_900,core_area_um2,20486.1
 ifq_900,die_area_um2,21766.8
 ifq_900,excepted_endpoints,1562
 ifq_900,exceptions,21
-ifq_900,hold_slack_ns,0.013273
+ifq_900,hold_slack_ns,0.00995
 ifq_900,max_delays_ns,11.111
 ifq_900,period_ns,1.111
-ifq_900,power_mw,74.3504
-ifq_900,setup_slack_ns,0.013655
-ifq_900,synth_cells,50950
-ifq_900,timed_endpoints,54307
-ifq_900,wire_length_um,536281
+ifq_900,power_mw,75.4835
+ifq_900,setup_slack_ns,0.011802
+ifq_900,synth_cells,54901
+ifq_900,timed_endpoints,58619
+ifq_900,wire_length_um,564247
 ifq_deep,bench_fetch_to_decode_cycles,7
 ifq_deep,bench_ipc_branchy,7.962
-ifq_deep,bench_ipc_credits32,8.055
+ifq_deep,bench_ipc_credits32,8.075
 ifq_deep,bench_ipc_loop,8
 ifq_deep,bench_ipc_straight,8.092
 ifq_deep,bench_steady_end_ns,1632
 ifq_deep,bench_steady_start_ns,102
-ifq_deep,cell_area_um2,8575.46
+ifq_deep,cell_area_um2,9543.94
 ifq_deep,core_area_um2,23249.3
 ifq_deep,die_area_um2,24612.5
 ifq_deep,excepted_endpoints,1562
 ifq_deep,exceptions,21
-ifq_deep,hold_slack_ns,0.015094
+ifq_deep,hold_slack_ns,0.017809
 ifq_deep,max_delays_ns,11.25
 ifq_deep,period_ns,1.25
-ifq_deep,power_mw,67.569
-ifq_deep,setup_slack_ns,0.027188
-ifq_deep,synth_cells,55865
-ifq_deep,timed_endpoints,61395
-ifq_deep,wire_length_um,583469
+ifq_deep,power_mw,69.3607
+ifq_deep,setup_slack_ns,0.02115
+ifq_deep,synth_cells,61907
+ifq_deep,timed_endpoints,69811
+ifq_deep,wire_length_um,625476
 ifq_eco,bench_fetch_to_decode_cycles,7
 ifq_eco,bench_ipc_branchy,7.962
 ifq_eco,bench_ipc_credits32,8.08
@@ -81,21 +81,21 @@ ifq_eco,timed_endpoints,54303
 ifq_eco,wire_length_um,554862
 ifq_wide,bench_fetch_to_decode_cycles,7
 ifq_wide,bench_ipc_branchy,7.962
-ifq_wide,bench_ipc_credits32,8.08
+ifq_wide,bench_ipc_credits32,8.09
 ifq_wide,bench_ipc_loop,8
 ifq_wide,bench_ipc_straight,8.092
 ifq_wide,bench_steady_end_ns,1632
 ifq_wide,bench_steady_start_ns,102
-ifq_wide,cell_area_um2,7971.5
+ifq_wide,cell_area_um2,8456.49
 ifq_wide,core_area_um2,17253.4
 ifq_wide,die_area_um2,18475.8
 ifq_wide,excepted_endpoints,1562
 ifq_wide,exceptions,21
-ifq_wide,hold_slack_ns,0.014645
+ifq_wide,hold_slack_ns,0.013015
 ifq_wide,max_delays_ns,11.25
 ifq_wide,period_ns,1.25
-ifq_wide,power_mw,66.3112
-ifq_wide,setup_slack_ns,0.019953
-ifq_wide,synth_cells,52227
-ifq_wide,timed_endpoints,54307
-ifq_wide,wire_length_um,540075
+ifq_wide,power_mw,67.0074
+ifq_wide,setup_slack_ns,0.02858
+ifq_wide,synth_cells,55782
+ifq_wide,timed_endpoints,58619
+ifq_wide,wire_length_um,546842
