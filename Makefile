@@ -330,7 +330,7 @@ deep-bench: $(DEEP_SOURCES)/design.json
 	BUILD_DIR=$(abspath $(DEEP_BUILD))/work-tb MACRO_MODELS="$(DEEP_MACRO_MODELS)" BENCH_RUNS="$(DEEP_BENCH_RUNS)" \
 		$(DEEP_SOURCES)/tests/run_bench.sh $(RUNS)
 
-# The derivative's bench on 1.2's RTL (512 entries, 64 tags) must fail in
+# The derivative's bench on the base's patched RTL (512 entries, 64 tags) must fail in
 # every run but the redirect one, whose redirects keep the tags under 64,
 # and there on the queue's fill, the tag wrap and the IDCODE value.
 DEEP_BENCH_ON_ECO = $(DEEP_BUILD)/bench_on_eco
