@@ -365,7 +365,7 @@ Synthesis reads the LVT, RVT and SLVT libraries together and maps each path to t
 Derivative ifq_wide
 -------------------
 
-The block has a second outline for a shorter, wider slot in the core: the level ``ifq_wide``, signed off with ``signoff/ifq_wide.toml``. Its function is version 1.2's, synthesized afresh from the patched sources that the ECO of 1.2 also uses, and its targets are the base design's, but for the outline. Its layout settings are ``flow/config_wide.mk`` on top of ``flow/config.mk``, and ``make LEVEL=wide`` builds it in ``build/wide``. The base design and its ECO are unchanged beside it.
+The block has a second outline for a shorter, wider slot in the core: the level ``ifq_wide``, signed off with ``signoff/ifq_wide.toml``. Its function is the base's, from the base's synthesized netlist of the patched sources, and its targets are the base design's, but for the outline. Its layout settings are ``flow/config_wide.mk`` on top of ``flow/config.mk``, and ``make LEVEL=wide`` builds it in ``build/wide``. The base design and its ECO are unchanged beside it.
 
 Outline
 ~~~~~~~
@@ -424,7 +424,7 @@ The 44 clusters of the base design stand on 8 x 4 tiles of 23.2 x 23.2 um, near 
 Speed grade ifq_900
 -------------------
 
-The block has a faster speed grade for the same slot: the level ``ifq_900``, signed off with ``signoff/ifq_900.toml``. It is version 1.2's function with the core clock at 900 MHz (1,111 ps) in func, capture and bist, in the base outline, so that it drops into the base's place in the core. Shift stays at 100 MHz, the ring at 10 ns and TCK at 40 ns. Its layout settings are ``flow/config_900.mk`` on top of ``flow/config.mk``, and ``make LEVEL=900`` builds it in ``build/900``. The other levels are built from unchanged inputs beside it.
+The block has a faster speed grade for the same slot: the level ``ifq_900``, signed off with ``signoff/ifq_900.toml``. It is the base's function with the core clock at 900 MHz (1,111 ps) in func, capture and bist, in the base outline, so that it drops into the base's place in the core. Shift stays at 100 MHz, the ring at 10 ns and TCK at 40 ns. Its layout settings are ``flow/config_900.mk`` on top of ``flow/config.mk``, and ``make LEVEL=900`` builds it in ``build/900``. The other levels are built from unchanged inputs beside it.
 
 Budgets
 ~~~~~~~
@@ -499,7 +499,7 @@ The tree is the base's, with those late leaves. It measures 291.3 ps of insertio
 Derivative ifq_deep
 -------------------
 
-The block has a derivative for a core whose back end stalls for longer and wants the front end to run further ahead: the level ``ifq_deep``, signed off with ``signoff/ifq_deep.toml``. It is version 1.2's function with a queue of 1,024 entries and 128 block tags, at 800 MHz in an outline of its own. Its ports, ring map, credit default and timing at the ports are the base's, and the specification gives what differs at the ports (Rosasite-IFQ interface, Derivative ifq_deep). Its RTL is ``eco/deep_rtl.patch``, and its bench and model changes are ``eco/deep_bench.patch``, both applied after 1.2's patches to a copy in ``build/deep/src``. Its layout settings are ``flow/config_deep.mk`` on top of ``flow/config.mk``, and ``make LEVEL=deep`` builds it in ``build/deep``.
+The block has a derivative for a core whose back end stalls for longer and wants the front end to run further ahead: the level ``ifq_deep``, signed off with ``signoff/ifq_deep.toml``. It is the base's function with a queue of 1,024 entries and 128 block tags, at 800 MHz in an outline of its own. Its ports, ring map, credit default and timing at the ports are the base's, and the specification gives what differs at the ports (Rosasite-IFQ interface, Derivative ifq_deep). Its RTL is ``eco/deep_rtl.patch``, and its bench and model changes are ``eco/deep_bench.patch``, both applied after 1.2's patches to a copy in ``build/deep/src``. Its layout settings are ``flow/config_deep.mk`` on top of ``flow/config.mk``, and ``make LEVEL=deep`` builds it in ``build/deep``.
 
 Memories and widths
 ~~~~~~~~~~~~~~~~~~~
@@ -561,6 +561,6 @@ The risk is the south band. The block table doubles to 1,536 flip-flops with its
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2a96118, after the timing fixes that placement called for. The outline that 46% utilization gives for it is a die of 179.55 x 121.23 um (21,767 um2) around a core of 175.23 x 116.91 um. After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
+The RTL is frozen at commit 2a96118, after the timing fixes that placement called for. The outline that 46% utilization gives for it is a die of 179.55 x 121.23 um (21,767 um2) around a core of 175.23 x 116.91 um. After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. The changes since are patches in ``eco/``: version 1.2's, and the mends of 1.5 (``eco/fix_rtl.patch``), each with a bench check that fails without it.
 
-The derivative ``ifq_deep``'s RTL, ``eco/deep_rtl.patch``, is frozen at commit a9fedaf, which its bench passed unchanged. Its outline, a die of 191.106 x 128.79 um (24,612.5 um2) around a core of 186.786 x 124.47 um, joins ``signoff/ifq_deep.toml`` as the goal ``die_area_um2`` of at most 24,613.
+The derivative ``ifq_deep``'s RTL, ``eco/deep_rtl.patch``, was frozen at commit a9fedaf, which its bench passed unchanged, and was made again on top of the mends of 1.5 in commit d9c8624. Its outline, a die of 191.106 x 128.79 um (24,612.5 um2) around a core of 186.786 x 124.47 um, joins ``signoff/ifq_deep.toml`` as the goal ``die_area_um2`` of at most 24,613.

@@ -4,7 +4,7 @@ Rosasite-IFQ release notes
 Version 1.5 (in progress)
 -------------------------
 
-Version 1.5 adds the derivative ``ifq_deep``: version 1.2's function with a macro-op queue of 1,024 entries on eight 128-row banks and 128 block tags, in an outline of its own, for a core whose back end stalls for longer (Rosasite-IFQ plan, Derivative ifq_deep). It also mends three faults at the ports in every level. It is not released yet: the release commit has not been chosen, and ``make signoff`` of every level on its clean checkout and the derivative's ``--release`` run on that build have not been run.
+Version 1.5 adds the derivative ``ifq_deep``: the base's function with a macro-op queue of 1,024 entries on eight 128-row banks and 128 block tags, in an outline of its own, for a core whose back end stalls for longer (Rosasite-IFQ plan, Derivative ifq_deep). It also mends three faults at the ports in every level. It is not released yet: the release commit has not been chosen, and ``make signoff`` of every level on its clean checkout and the derivative's ``--release`` run on that build have not been run.
 
 What changed, and why:
 
