@@ -215,14 +215,15 @@ $(SPARE_LIST): $(RESULTS)/6_final.def scripts/spare_list.py
 # The sources of every level are version 1.1's with the patches in eco/
 # applied to a copy of the RTL, model and bench: version 1.2's change, then
 # the mends of the pack-width bound, the ring capture in a core reset and
-# BIST_STATUS after a core reset, each with its bench checks. The copy's
+# BIST_STATUS after a core reset, and the mend of the ring capture after a
+# ring reset, each with its bench checks. The copy's
 # synthesis is the netlist of the base layout and of ifq_wide. The metal-only
 # ECO of 1.2 on 1.1's layout (eco/eco.tcl, signoff/ifq_eco.toml) is not built
 # here, since the base outline is now laid out from these sources.
 ECO_BUILD = $(BUILD)/eco
 ECO_SOURCES = $(ECO_BUILD)/src
-ECO_RTL_PATCHES = eco/rtl.patch eco/fix_rtl.patch
-ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/fix_rtl.patch eco/fix_bench.patch
+ECO_RTL_PATCHES = eco/rtl.patch eco/fix_rtl.patch eco/ring_rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/fix_rtl.patch eco/fix_bench.patch eco/ring_rtl.patch eco/ring_bench.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/ifq.v
@@ -363,8 +364,8 @@ FIX_BENCH_ERRORS = -e 'instructions at pack width [0-9]*, its last entry starts 
 .PHONY: fix-bench-fails
 fix-bench-fails: $(ECO_SOURCES)/design.json
 	rm -rf $(FIX_BENCH_ON_12) && mkdir -p $(FIX_BENCH_ON_12)/tests $(FIX_BENCH_ON_12)/fault/tests
-	cp -r rtl model $(ECO_SOURCES)/tb $(FIX_BENCH_ON_12)/
-	patch -s -p1 -d $(FIX_BENCH_ON_12) < eco/rtl.patch
+	cp -r rtl model tb $(FIX_BENCH_ON_12)/
+	for patch in eco/rtl.patch eco/bench.patch eco/fix_bench.patch; do patch -s -p1 -d $(FIX_BENCH_ON_12) < $$patch || exit 1; done
 	cp tests/run_bench.sh $(FIX_BENCH_ON_12)/tests/
 	! BUILD_DIR=$(abspath $(FIX_BENCH_ON_12))/work BENCH_RUNS="$(FIX_BENCH_RUNS)" \
 		$(FIX_BENCH_ON_12)/tests/run_bench.sh > $(FIX_BENCH_ON_12)/runs.log 2>&1
@@ -383,6 +384,48 @@ fix-bench-fails: $(ECO_SOURCES)/design.json
 	grep -h '^ERROR' $(FIX_BENCH_ON_12)/fault/work/bist_reset.log | tee $(FIX_BENCH_ON_12)/fault/errors.log
 	grep -q 'BIST_STATUS reads 001 two TCK cycles after a core reset' $(FIX_BENCH_ON_12)/fault/errors.log
 	! grep -v 'two TCK cycles after a core reset .* expected 3fd or 000' $(FIX_BENCH_ON_12)/fault/errors.log
+
+# The bench's check of a capture after a one-cycle ring reset in a core
+# reset, on the sources without the ring's mend, must fail there and nowhere
+# else, on the base and on ifq_deep.
+RING_BENCH_UNMENDED = $(ECO_BUILD)/ring_bench_unmended
+DEEP_RING_BENCH_UNMENDED = $(DEEP_BUILD)/ring_bench_unmended
+RING_BENCH_ERROR = a capture after a one-cycle ring reset in a core reset reads
+
+.PHONY: ring-bench-fails deep-ring-bench-fails
+ring-bench-fails: $(ECO_PATCHES)
+	rm -rf $(RING_BENCH_UNMENDED) && mkdir -p $(RING_BENCH_UNMENDED)/tests
+	cp -r rtl model tb $(RING_BENCH_UNMENDED)/
+	for patch in $(filter-out eco/ring_rtl.patch,$(ECO_PATCHES)); do patch -s -p1 -d $(RING_BENCH_UNMENDED) < $$patch || exit 1; done
+	cp tests/run_bench.sh $(RING_BENCH_UNMENDED)/tests/
+	! BUILD_DIR=$(abspath $(RING_BENCH_UNMENDED))/work $(RING_BENCH_UNMENDED)/tests/run_bench.sh reset_ring
+	grep '^ERROR.*$(RING_BENCH_ERROR)' $(RING_BENCH_UNMENDED)/work/reset_ring.log
+	! grep '^ERROR' $(RING_BENCH_UNMENDED)/work/reset_ring.log | grep -v '$(RING_BENCH_ERROR)'
+
+deep-ring-bench-fails: $(DEEP_PATCHES)
+	rm -rf $(DEEP_RING_BENCH_UNMENDED) && mkdir -p $(DEEP_RING_BENCH_UNMENDED)/tests
+	cp -r rtl model tb $(DEEP_RING_BENCH_UNMENDED)/
+	for patch in $(filter-out eco/ring_rtl.patch,$(DEEP_PATCHES)); do patch -s -p1 -d $(DEEP_RING_BENCH_UNMENDED) < $$patch || exit 1; done
+	cp tests/run_bench.sh $(DEEP_RING_BENCH_UNMENDED)/tests/
+	! BUILD_DIR=$(abspath $(DEEP_RING_BENCH_UNMENDED))/work MACRO_MODELS="$(DEEP_MACRO_MODELS)" \
+		$(DEEP_RING_BENCH_UNMENDED)/tests/run_bench.sh reset_ring
+	grep '^ERROR.*$(RING_BENCH_ERROR)' $(DEEP_RING_BENCH_UNMENDED)/work/reset_ring.log
+	! grep '^ERROR' $(DEEP_RING_BENCH_UNMENDED)/work/reset_ring.log | grep -v '$(RING_BENCH_ERROR)'
+
+# Every run of the patched sources' bench with clk at 200 MHz, the lowest
+# rate of the interface, two seeds each
+SLOW_CLOCK_BENCH = $(ECO_BUILD)/slow_clock_bench
+SLOW_CLOCK_SEEDS = 1 2
+
+.PHONY: slow-clock-bench
+slow-clock-bench: $(ECO_SOURCES)/design.json
+	rm -rf $(SLOW_CLOCK_BENCH) && mkdir -p $(SLOW_CLOCK_BENCH)/tests
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/model $(ECO_SOURCES)/tb $(SLOW_CLOCK_BENCH)/
+	cp tests/run_bench.sh $(SLOW_CLOCK_BENCH)/tests/
+	for seed in $(SLOW_CLOCK_SEEDS); do \
+		SEED=$$seed PERIOD_NS=5.0 BUILD_DIR=$(abspath $(SLOW_CLOCK_BENCH))/work-$$seed \
+			$(SLOW_CLOCK_BENCH)/tests/run_bench.sh || exit 1; \
+	done
 
 # The run of BIST_STATUS after a core reset on the patched sources with the
 # planted fault in copies of the macro models, on the base and on ifq_deep:

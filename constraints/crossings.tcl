@@ -27,7 +27,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
 
 # Snapshot into the ring
 # The acknowledge toggle passes u_ring.u_ack_sync, and the chain loads the held
-# snapshot only once the synchronized acknowledge matches its request.
+# snapshot only once the synchronized acknowledge matches its request. The ring
+# does not compare them in the three ring_clk cycles after a ring reset, while
+# the acknowledge may still be the core's answer from before the reset, so a
+# match is always an answer.
 set core_to_ring [inner pins {u_ring.u_ack_sync.stage1*/D u_ring.chain*/D}]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $core_to_ring
 set_false_path -hold -from [get_clocks clk] -to $core_to_ring

@@ -94,7 +94,7 @@ reason = "held configuration, loaded into u_cfg.cfg_q on a change of the synchro
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.snapshot_q"]
-reason = "held status snapshot, loaded into the ring chain once the synchronized acknowledge matches the request"
+reason = "held status snapshot, loaded into the ring chain once the synchronized acknowledge matches the request, which the ring does not compare in the three ring_clk cycles after a ring reset, so that a match is always the core's answer"
 
 [[crossing]]
 scheme = "qualified"

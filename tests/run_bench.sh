@@ -3,7 +3,8 @@
 #   tests/run_bench.sh              every run
 #   tests/run_bench.sh redirect rvc some runs
 # SEED=N adds +seed=N; VERILATOR, BUILD_DIR, MACRO_MODELS (the macros'
-# models) and BENCH_RUNS (every run) override the defaults.
+# models), BENCH_RUNS (every run) and PERIOD_NS (the clk period, 1.25)
+# override the defaults.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,6 +12,7 @@ build=${BUILD_DIR:-$root/build/work-tb}
 verilator=${VERILATOR:-verilator}
 all_runs=${BENCH_RUNS:-workload branchy latency redirect credits reset_core reset_ring reset_tap rvc fusion tap_bist ring}
 macro_models=${MACRO_MODELS:-model/fakeregfile_64x64.v model/fakeregfile_32x46.v}
+period_ns=${PERIOD_NS:-1.25}
 runs=${*:-$all_runs}
 
 mkdir -p "$build"
@@ -33,7 +35,7 @@ for run in $runs; do
         seed_arg="+seed=$SEED"
     fi
     start=$(date +%s.%N)
-    "$build/obj/ifq_tb" +test="$run" $seed_arg +period_ns=1.25 > "$build/$run.log" 2>&1 || true
+    "$build/obj/ifq_tb" +test="$run" $seed_arg +period_ns=$period_ns > "$build/$run.log" 2>&1 || true
     end=$(date +%s.%N)
     # the simulator's own closing lines follow the verdict
     last=$(grep -v -e '^- ' -e '^FIGURE ' "$build/$run.log" | tail -n 1)
