@@ -62,3 +62,7 @@ mend-02,make signoff of the mended sources (four levels SIGNOFF PASS; figures of
 mend-02-900,make signoff of the mended sources (ifq_900),11.8,0.0,9.9,184,0,8610.7,65351
 mend-02-wide,make signoff of the mended sources (ifq_wide),28.6,0.0,13.0,501,0,8456.5,65819
 mend-02-deep,make signoff of the mended sources (ifq_deep),21.2,0.0,17.8,198,0,9543.9,72702
+mend-03,make signoff with the ring's mend (four levels SIGNOFF PASS; figures of the base),17.1,0.0,15.7,99,0,8466.1,65584
+mend-03-900,make signoff with the ring's mend (ifq_900),14.7,0.0,14.8,171,0,8633.7,65659
+mend-03-wide,make signoff with the ring's mend (ifq_wide),22.6,0.0,14.2,685,0,8519.6,66818
+mend-03-deep,make signoff with the ring's mend (ifq_deep),14.7,0.0,15.8,119,0,9459.6,71834
