@@ -212,7 +212,7 @@ The plan of the derivative with the deeper queue (Rosasite-IFQ plan, Derivative 
 Review of the mends of 1.5
 --------------------------
 
-The three mends of version 1.5 (pack width from a backlog, a second capture in a core reset, BIST_STATUS after a core reset) were reviewed against the specification and the patched RTL before their layouts were signed off, without running a flow. Five cases were worked through. Two are faults of cost or wording, which the documents now carry, and three were shown not to be faults.
+The three mends of version 1.5 (pack width from a backlog, a second capture in a core reset, BIST_STATUS after a core reset) were reviewed against the specification and the patched RTL before their layouts were signed off, without running a flow. Five cases were worked through. Two are faults of cost or wording, which the documents now carry, and three were shown not to be faults. A sixth case, M6, was found later in a simulation of the mended RTL, once their layouts had been signed off. It is a fault of the ring, mended in every level with a check of its own.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +248,8 @@ The three mends of version 1.5 (pack width from a backlog, a second capture in a
      - low
      - The interface states that groups in the cycles after a ring update may follow the old width or the new one.
      - the pack-width check, which takes the wider of the two widths for ten cycles after a change
+   * - M6
+     - A ring reset clears the ring's request, but the acknowledge synchronizer still shows the core's toggle from before the reset for two ring cycles. With that toggle odd, a capture in the first ring cycle after a one-cycle ring reset met it at once and loaded the held snapshot, from before a core reset that was still on, instead of reading zero.
+     - high
+     - The ring leaves the acknowledge out of the comparison in the three ring cycles after a reset. The core clears its toggle within two ring cycles of the reset edge at any ``clk`` rate from 200 MHz, and a real answer cannot be compared before the fourth cycle.
+     - ``reset_ring``, a one-cycle ring reset in a core reset and a capture in the next ring cycle (``make ring-bench-fails`` and ``make deep-ring-bench-fails`` on the sources without the mend), and every run at 200 MHz (``make slow-clock-bench``)

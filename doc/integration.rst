@@ -636,7 +636,7 @@ In a metal ECO the fix takes the nearest free spare of the kind it needs, moves 
 Layout of version 1.5
 ---------------------
 
-Version 1.2 was made in metal alone on 1.1's layout, with three spare cells. Version 1.5 mends three faults at the ports (Rosasite-IFQ release notes, Version 1.5), and the pack-width mend adds 512 flip-flops of pair flags, which no set of spares can carry. So the base outline is laid out anew from the patched sources, 1.2's change and the mends, in the die of 1.1 (179.55 x 121.23 um) with its pins, bumps and macro places, and every spare is free again. The RTL, bench and reference model of 1.1 stay as they are, and the changes to them are patches in ``eco/`` that ``make eco-sources`` applies to a copy under ``build/eco/src``. Synthesis of that copy (``make eco-synth``) gives the netlist of the base outline and of ``ifq_wide``.
+Version 1.2 was made in metal alone on 1.1's layout, with three spare cells. Version 1.5 mends four faults at the ports (Rosasite-IFQ release notes, Version 1.5), and the pack-width mend adds 512 flip-flops of pair flags, which no set of spares can carry. So the base outline is laid out anew from the patched sources, 1.2's change and the mends, in the die of 1.1 (179.55 x 121.23 um) with its pins, bumps and macro places, and every spare is free again. The RTL, bench and reference model of 1.1 stay as they are, and the changes to them are patches in ``eco/`` that ``make eco-sources`` applies to a copy under ``build/eco/src``. Synthesis of that copy (``make eco-synth``) gives the netlist of the base outline and of ``ifq_wide``.
 
 The script of 1.2's metal-only change, ``eco/eco.tcl``, and its sign-off configuration, ``signoff/ifq_eco.toml``, stay in the tree for reference. They edit 1.1's layout by the names that synthesis and repair gave its nets, and they run at commit e8a6bb4 (``make eco`` there), not on the present build.
 

@@ -181,7 +181,7 @@ Clocks, resets and test
      - 16 each
      - sixteen scan chains; outputs are tied low in the RTL and connected when the chains are stitched
 
-Outside scan shift, ``clk`` may run at any rate from 500 MHz up to the rate in the table, and ``ring_clk`` and ``tap_tck`` at any rate up to theirs, in any phase to one another.
+Outside scan shift, ``clk`` may run at any rate from 200 MHz up to the rate in the table, and ``ring_clk`` and ``tap_tck`` at any rate up to theirs, in any phase to one another.
 
 Instructions and blocks
 -----------------------

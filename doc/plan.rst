@@ -204,7 +204,7 @@ Every crossing passes an ``ifq_sync``:
      - core reset: reload; ring reset: the core follows the defaults (the reset level is synchronized as well, so the toggle's parity does not matter)
    * - core status to ring
      - request toggle from the ring, snapshot and acknowledge toggle from the core; the ring loads the snapshot only while it waits for a capture
-     - a false acknowledge finds the ring not waiting and is ignored; a false request only refreshes the snapshot
+     - ring reset: the core clears its acknowledge toggle, and the ring leaves the acknowledge out of its comparison for three ring cycles, so the toggle from before the reset is never taken for an answer; core reset: the toggle holds and a request made in reset is answered after it; a false request only refreshes the snapshot
    * - BIST control, TAP to core
      - run level, synchronized; a run starts on its rising edge once the core has been out of reset for four cycles; the macro select is held data taken at that edge
      - TAP reset lowers the level, which starts nothing; core reset rearms the detector with the level as it stands
@@ -561,6 +561,6 @@ The risk is the south band. The block table doubles to 1,536 flip-flops with its
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2a96118, after the timing fixes that placement called for. The outline that 46% utilization gives for it is a die of 179.55 x 121.23 um (21,767 um2) around a core of 175.23 x 116.91 um. After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. The changes since are patches in ``eco/``: version 1.2's, and the mends of 1.5 (``eco/fix_rtl.patch``), each with a bench check that fails without it.
+The RTL is frozen at commit 2a96118, after the timing fixes that placement called for. The outline that 46% utilization gives for it is a die of 179.55 x 121.23 um (21,767 um2) around a core of 175.23 x 116.91 um. After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. The changes since are patches in ``eco/``: version 1.2's, and the mends of 1.5 (``eco/fix_rtl.patch`` and ``eco/ring_rtl.patch``), each with a bench check that fails without it.
 
 The derivative ``ifq_deep``'s RTL, ``eco/deep_rtl.patch``, was frozen at commit a9fedaf, which its bench passed unchanged, and was made again on top of the mends of 1.5 in commit d9c8624. Its outline, a die of 191.106 x 128.79 um (24,612.5 um2) around a core of 186.786 x 124.47 um, joins ``signoff/ifq_deep.toml`` as the goal ``die_area_um2`` of at most 24,613.

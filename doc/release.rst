@@ -4,7 +4,7 @@ Rosasite-IFQ release notes
 Version 1.5 (in progress)
 -------------------------
 
-Version 1.5 adds the derivative ``ifq_deep``: the base's function with a macro-op queue of 1,024 entries on eight 128-row banks and 128 block tags, in an outline of its own, for a core whose back end stalls for longer (Rosasite-IFQ plan, Derivative ifq_deep). It also mends three faults at the ports in every level. It is not released yet: the release commit has not been chosen, and ``make signoff`` of every level on its clean checkout and the derivative's ``--release`` run on that build have not been run.
+Version 1.5 adds the derivative ``ifq_deep``: the base's function with a macro-op queue of 1,024 entries on eight 128-row banks and 128 block tags, in an outline of its own, for a core whose back end stalls for longer (Rosasite-IFQ plan, Derivative ifq_deep). It also mends four faults at the ports in every level. It is not released yet: the release commit has not been chosen, and ``make signoff`` of every level on its clean checkout and the derivative's ``--release`` run on that build have not been run.
 
 What changed, and why:
 
@@ -17,12 +17,13 @@ What changed, and why:
 * Every group presented to decode keeps to ``pack_width``, also when it comes from a backlog in the queue: at most ``pack_width`` instructions, a fused pair counting two, or ``pack_width`` + 1 when the last allowed instruction starts a pair. Groups from a backlog took up to eight entries whatever the width, which can overrun a decoder that relies on the limit (Rosasite-IFQ interface, Configuration and status ring).
 * A ring capture made during a core reset is answered within six ``ring_clk`` cycles after ``rst_n`` rises, with the status cleared, however many captures the reset saw. A second capture during the reset was answered at once with a snapshot from before the reset (Rosasite-IFQ interface, Resets).
 * After a core reset BIST_STATUS reads the finished result or ``0x000``. A failed run could read ``0x001``, done without a fail, for one TCK cycle (Rosasite-IFQ integration notes, BIST).
-* The three mends apply to every level of 1.5: the base outline, ``ifq_wide``, ``ifq_900`` and ``ifq_deep``. The base outline is laid out anew from the mended sources rather than changed in metal alone, because the pack-width mend adds logic.
+* A ring capture in the first ``ring_clk`` cycle after a ring reset waits for the core's answer. When the core's acknowledge toggle was odd at the reset, such a capture was answered at once with the held snapshot, which with the core in reset is the status from before it, because the ring's synchronizer still showed the toggle from before the reset (Rosasite-IFQ interface, Resets). The ring now leaves the acknowledge out of its comparison for the three ``ring_clk`` cycles after a reset, which covers a core that clears its toggle within two of them, as it does at any ``clk`` rate from 200 MHz. The interface's lowest ``clk`` rate is therefore 200 MHz, and every bench run passes there. ``eco/ring_rtl.patch`` and ``eco/ring_bench.patch`` hold the mend and its check, and CI runs the check on the sources without the mend, where it must fail, and every run at 200 MHz.
+* The four mends apply to every level of 1.5: the base outline, ``ifq_wide``, ``ifq_900`` and ``ifq_deep``. Every level is laid out anew from the mended sources rather than changed in metal alone, because the pack-width mend adds logic.
 
 Status
 ~~~~~~
 
-Every level of 1.5 gave SIGNOFF PASS in mend-02, ``make signoff`` on a clean checkout of commit 3533846, with 30 checks passed each and the mutant bar met at each: 26 of 30 caught, 18 of 20 in control (runs/mend-02.rst). Every project script passed on the four layouts but the floorplan utilization, which misses its band on every level. The chain check of ``ifq_deep``'s final layout failed in that run on a fault of its script and passed on the same DEF once the script was mended (commit 20f6aff). ``ifq_deep``'s earlier layout of 1.2's function had given SIGNOFF PASS on its own (runs/deep-05.rst), and its hand-off views of that layout were read back in handoff-06.
+Every level of 1.5 gave SIGNOFF PASS in mend-03, ``make signoff`` on a clean checkout of commit d4a33f9, with 30 checks passed each and the mutant bar met at each: 26 of 30 caught, 18 of 20 in control (runs/mend-03.rst). Every project script passed on the four layouts but the floorplan utilization, which misses its band on every level. ``ifq_deep``'s earlier layout of 1.2's function had given SIGNOFF PASS on its own (runs/deep-05.rst), and its hand-off views of that layout were read back in handoff-06.
 
 .. list-table::
    :header-rows: 1
@@ -35,34 +36,34 @@ Every level of 1.5 gave SIGNOFF PASS in mend-02, ``make signoff`` on a clean che
      - ifq_deep
    * - setup slack, slow corner, func, capture and bist
      - 0
-     - +26.1 ps
-     - +28.6 ps
-     - +11.8 ps at 900 MHz
-     - +21.2 ps
+     - +17.1 ps
+     - +22.6 ps
+     - +14.7 ps at 900 MHz
+     - +14.7 ps
    * - hold slack, fast corner, all modes
      - 0
-     - +13.8 ps
-     - +13.0 ps
-     - +9.95 ps
-     - +17.8 ps
+     - +15.7 ps
+     - +14.2 ps
+     - +14.8 ps
+     - +15.8 ps
    * - clock insertion and skew, func and capture, slow corner
      - 350 and 80 ps
-     - 266.4 and 24.9 ps
-     - 272.5 and 30.3 ps
-     - 307.0 and 63.1 ps
-     - 293.5 and 38.4 ps
+     - 273.7 and 25.1 ps
+     - 281.7 and 36.7 ps
+     - 292.7 and 47.2 ps
+     - 286.6 and 34.9 ps
    * - static drop, worst rail
      - 2.4%
-     - 1.75%
-     - 1.88%
-     - 1.95%
-     - 1.42%
+     - 1.72%
+     - 1.67%
+     - 1.99%
+     - 1.21%
    * - utilization at the floorplan
      - 46% +- 1 (55% +- 1 for ifq_wide)
-     - 48.49%
-     - 57.58%
-     - 48.37%
-     - 49.87%
+     - 48.55%
+     - 57.65%
+     - 48.29%
+     - 49.72%
    * - mutants, all and control
      - 85% and 70%
      - 26 of 30 and 18 of 20
@@ -75,19 +76,19 @@ Open items
 
 * The floorplan utilization of every level, listed in ``signoff/pending`` with its figure and cause.
 * The release runs: ``make signoff`` of every level on a clean checkout of the release commit, and ``signoff run ... --release`` of each level on that build with nothing beside it.
-* The hand-off views of the four layouts of 1.5 are written by ``make handoff`` but have not been read back.
+* The hand-off views of the four layouts of 1.5, which ``make handoff`` writes, have not been written from the layouts of mend-03 or read back.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* Detailed routing started with gcell edges over capacity after repair on every level, 122 on the base, 474 on ``ifq_wide``, 117 on ``ifq_900`` and 166 on ``ifq_deep``, more than on the layouts before the mends; it ended with no violation on each (runs/mend-02.rst). On ``ifq_deep`` they lie at the channel mouths and in the centre channels, as on the base. The one attempt aimed at the channel mouths' traffic, the banks turned to put their pins at the north end, stopped at the macro orientation check and was not run again (runs/deep-02.rst).
+* Detailed routing started with gcell edges over capacity after repair on every level, 68 on the base, 447 on ``ifq_wide``, 128 on ``ifq_900`` and 101 on ``ifq_deep``; it ended with no violation on each (runs/mend-03.rst). On ``ifq_deep`` they lie at the channel mouths and in the centre channels, as on the base. The one attempt aimed at the channel mouths' traffic, the banks turned to put their pins at the north end, stopped at the macro orientation check and was not run again (runs/deep-02.rst).
 * The bank row's phase against the tracks was chosen from two tried, by setup margin; the pitch, not the phase, removed the violations.
 * A sign-off run and CI together need more memory than the machine's 47 GB, and the kernel ended three sign-off runs that had CI or another sign-off run beside them (runs/deep-03.rst, deep-04.rst, deep-05.rst).
 * On the layout of ``ifq_deep`` before the mends, its timing models read up to 20.6 ps less setup than flat timing at the slow corner on 28 arcs of ``fetch_start``, ``fetch_live`` and ``fetch_blk_valid``, and the cause was not traced (runs/handoff-06.rst). The integration notes tell the core to time those ports flat or with 21 ps of margin. Whether the other levels' models share the fault is not known, since their read-backs compared 30 arcs that do not include these.
 * The derivative's views carry the cell name ``ifq``, as the others' do.
 * The entry's tag bit 6 takes bit 61, which is zero on the other levels, so a decoder built for the base that checks bits 63:61 for zero must not be used with ``ifq_deep``.
-* The pair flags of the pack-width mend add about 466 um2 of cells to the base netlist (about 9,343 um2 after synthesis against 8,877.7 in 1.2) in dies fixed before the mend, so the floorplan utilization of every level is outside its target band: 48.49% on the base and about 48.3% on ``ifq_900`` against 46% +- 1, 57.35% on ``ifq_wide`` against 55% +- 1, and 49.64% on ``ifq_deep`` against 46% +- 1. The four floorplan checks are open in ``signoff/pending``. A cheaper bound, from the flags of the most recent entries alone, was tried and set aside, because after a decode stall it held straight-line code near 4.3 instructions a cycle until the next redirect, against 8.06 with the exact flags.
-* With ``clk`` below 500 MHz, a ring capture in the first ``ring_clk`` cycle after a ring reset can read the snapshot taken before the reset: the core clears its acknowledge toggle three ``clk`` edges after it sees the ring's reset level, and at 200 MHz that is later than the ring's first comparison. A probe outside the bench showed it at 200 MHz with three seeds, and not at 250, 500 or 800 MHz with the same seeds. The interface therefore gives 500 MHz as the lowest ``clk`` rate, and no bench run covers the case.
+* The pair flags of the pack-width mend add about 466 um2 of cells to the base netlist (about 9,343 um2 after synthesis against 8,877.7 in 1.2) in dies fixed before the mend, so the floorplan utilization of every level is outside its target band, as the status table gives. The four floorplan checks are open in ``signoff/pending``. A cheaper bound, from the flags of the most recent entries alone, was tried and set aside, because after a decode stall it held straight-line code near 4.3 instructions a cycle until the next redirect, against 8.06 with the exact flags.
+* The ring's window after a ring reset holds only while the core clears its acknowledge toggle within two ``ring_clk`` cycles of the reset edge. The core clears it three ``clk`` edges after the reset level reaches it, about 15 ns at 200 MHz against 20 ns at the ring's 100 MHz, so a slower ``clk`` or a faster ``ring_clk`` is outside what the mend covers. The bench runs at 200 MHz with two seeds only.
 * On the RTL of 1.2, the bench's capture in a core reset after a snapshot read in traffic is not reached in ``reset_core``, because the pack-width errors end the run first, so that case is seen to fail only through the capture from power-up.
 * In the ten ``clk`` cycles after a ring update that changes ``pack_width`` the bench accepts a group of either width, as the interface allows, so a group in those cycles is not held to the new width.
 
