@@ -25,7 +25,7 @@ The check
 
 ``make deep-ring-bench-fails`` gives the same single error on ``ifq_deep``. On the mended sources ``reset_ring`` passes at ``clk`` periods of 1.111, 1.25, 1.6 and 2.0 ns with seeds 1 to 3 on the base, and at 1.25 ns with seeds 1 to 3 and 2.0 ns with seed 1 on ``ifq_deep``; without the mend it fails at each of them with the one error. ``make slow-clock-bench`` ran all twelve runs at 5 ns with seeds 1 and 2, and all passed. ``make fix-bench-fails`` now builds its bench from the patches of 1.2 and of the first three mends alone and gives the result it gave before.
 
-The layouts were first built in the working copy with the new RTL patch and the old bench (``make -j2 signoff-layouts`` with the bench patch left out of the sources' list, which leaves the netlists unchanged), to see that the flow settles as before. Three flops more moved placement, and with it every spare within its cluster, so the four spare lists in ``doc/`` were written again from those layouts (commit 20b5a86).
+The layouts were first built in the working copy with the new RTL patch and the old bench (``make -j2 signoff-layouts`` with the bench patch left out of the sources' list, which leaves the netlists unchanged), to see that the flow settles as before. Three flops more moved placement, and with it every spare within its cluster, so the four spare lists in ``doc/`` were written again from those layouts (commit 20b5a86). In that first build ``ifq_deep`` was laid out from its old sources, because make compares dates and the derivative's copy of the sources was newer than the added patch. Its layout was built again once the copy was removed. A clean checkout, as sign-off uses, is not affected, but a working copy that gains a patch file older than its copies needs them removed.
 
 Sign-off
 --------
